@@ -1,0 +1,85 @@
+// =============================================================================
+// sram_single_port.sv    Single-port kit SRAM wrapper
+// =============================================================================
+
+module sram_single_port #(
+  parameter int WORDS      = 256,
+  parameter int BITS       = 32,
+  parameter bit BIT_MASKED = 1'b0
+) (
+  input  logic                     clock,
+  input  logic                     enable,
+  input  logic                     write,
+  input  logic [$clog2(WORDS)-1:0] address,
+  input  logic [BITS-1:0]          write_data,
+  input  logic [BITS-1:0]          write_mask,
+  output logic [BITS-1:0]          read_data
+);
+
+  localparam int ADDRESS_BITS = $clog2(WORDS);
+
+  // Macro pins
+  logic             read;
+  logic [BITS-1:0]  mask;
+
+  assign read = enable & ~write;
+
+  // Only the message RAM uses bit masks; the others write whole words
+  assign mask = BIT_MASKED ? write_mask : {BITS{1'b1}};
+
+  generate
+    if (WORDS == 256 && BITS == 16) begin : g_256x16
+      RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 256 && BITS == 32) begin : g_256x32
+      RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 512 && BITS == 32) begin : g_512x32
+      RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 512 && BITS == 16) begin : g_512x16
+      RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 64 && BITS == 64) begin : g_64x64
+      RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 256 && BITS == 64) begin : g_256x64
+      RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else if (WORDS == 512 && BITS == 64) begin : g_512x64
+      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK(clock), .A_MEN(enable), .A_WEN(write), .A_REN(read),
+        .A_ADDR(address), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM(mask),
+        .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({ADDRESS_BITS{1'b0}}), .A_BIST_DIN({BITS{1'b0}}), .A_BIST_BM({BITS{1'b0}})
+      );
+    end else begin : g_unsupported
+      $error("sram_single_port: no kit macro of this size");
+    end
+  endgenerate
+
+endmodule

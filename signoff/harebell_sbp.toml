@@ -1,0 +1,63 @@
+# =============================================================================
+# harebell_sbp.toml    Sign-off configuration of the flat block
+# =============================================================================
+
+include = "signoff/harebell_sbp.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/1_2_yosys.v"
+odb   = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/6_final.odb"
+gds   = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "pri"
+sdc  = ["constraints/pri.sdc"]
+
+[[mode]]
+name = "red"
+sdc  = ["constraints/red.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Kit SRAMs
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan inserted by the layout flow
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after floorplan, so the RTL ties the chain outputs low"
