@@ -1,0 +1,204 @@
+##########################
+Harebell-SBP Design Review
+##########################
+
+This document keeps the faults found in the Harebell-SBP plan before design
+work, each with its failing case, its severity, the fix taken into the
+specification and the test or run that covers it.
+
+==============
+1 Plan Review
+==============
+
+The plan was worked through with concrete cases for area and pins against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Eleven faults were shown, and
+none was answered by easing a requirement. They are listed in the following
+table. A bench run is named by its ``+test=`` value where the testbench has
+chosen one, and otherwise by the case it must contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Duty distortion. A 50% ``clk_pri`` gives 4.34 ns phases. Through a
+       test mux, a latch gate and an OR, falls are 60 to 95 ps slower than
+       rises at the slow corner, so the ``core_clk`` low phase is 4.25 to
+       4.30 ns in steady PRI, under the 4.3 ns floor.
+     - high
+     - Inverting combining stage chosen so that the summed fall-minus-rise
+       delay of the mux path is within 15 ps at every corner, checked from
+       Liberty before layout. Floor held at the mux output, sinks reported.
+       The chip supplies ``clk_pri`` at 50 +/- 0.25% duty.
+     - ``tools/clock_balance.py`` (fails on a plain OR chain), switching
+       simulation on the final netlist at every corner
+   * - R2
+     - Downlink FIFO split resets. ``dl_rst_n`` alone after three of eight
+       beats clears the read pointer, so the core frees a record that was
+       never sent, or waits for good. ``rst_n`` alone with the pointers at 13
+       and 10 lets the read side send six stale words and end them with
+       ``dl_last``.
+     - high
+     - The FIFO is reset as one unit by either reset, synchronised into both
+       domains. ``dl_valid`` stays low and store reads stop until both sides
+       have seen the reset end. Each record is confirmed by its own
+       four-phase handshake, and a cut record ends without ``dl_last`` and is
+       sent again from beat 0.
+     - bench reset case: each reset alone at every beat of a record, every
+       record against the model, an access in the first cycle after the
+       reset
+   * - R3
+     - Finished bursts lost at a switch. With every channel at burst end
+       together, the builder (about 40 cycles a record) still has 40
+       channels waiting 300 cycles later, and a switch released them without
+       records. A record built across the switch took the new mode and read
+       its frequency 4/3 wrong.
+     - high
+     - A burst end marks the channel record-pending. A switch releases only
+       channels without the flag, and the builder drains the rest. The mode
+       is stored with the message words at frame sync and copied into the
+       record.
+     - bench switching case: bursts ending together just before a switch,
+       100 switches each way, every record and its mode checked
+   * - R4
+     - Channels never released. A noise peak seeds a channel that never
+       finds frame sync and stays active. At two bursts a second and 5%
+       failures, all 48 channels are held within about eight minutes.
+     - high
+     - A channel is released without a record, and counted, when frame sync
+       is not found within ``SYNC_TIMEOUT`` or lock is lost for
+       ``LOCK`` dumps. The guard table is kept apart from the channel table.
+     - bench case: noise-only carrier and a burst cut before frame sync,
+       checking the release, the counter and the guard against re-seeding
+   * - R5
+     - Core reset switches the clock. In RED, ``rst_n`` alone returned
+       ``MODE`` to PRI, so samples timed to ``clk_red`` were captured on
+       ``clk_pri``, and with a failed PRI chain ``core_clk`` never came back.
+     - medium
+     - ``MODE`` is reset only while ``rst_n`` and ``presetn`` are both
+       asserted. ``rst_n`` closes both gates, and the mux reopens into the
+       kept mode.
+     - bench reset case: ``rst_n`` alone in RED in mid-traffic, then samples
+       and records checked in RED
+   * - R6
+     - Stale detector state. After power-up the power RAM is random (X in
+       simulation), which gives about 170 candidates in the first frame.
+       After a switch, bins at the old rate seed phantom channels at 3/4 of
+       the true frequency for up to 16 frames.
+     - medium
+     - The detector restarts at enable and at every switch. The candidate
+       FIFO is emptied, a frame begun before the event is abandoned, and the
+       first frame after it is written instead of averaged.
+     - bench case: carrier present across a switch, no channel seeded at the
+       wrong frequency, and gate-level runs from random RAM contents
+   * - R7
+     - Time fraction wraps before the PPS. A rounded increment per cycle
+       wraps at 0.99864 s in RED and stamps bursts in the last 1.36 ms a
+       second early. In PRI it reaches only 0.9924 s.
+     - medium
+     - The fraction counts exactly in units of 1/230.4 MHz (2 a cycle in PRI,
+       3 in RED) and wraps at 230,400,000. A ``pps`` edge advances the
+       seconds only past half a second.
+     - bench case: ``pps`` on time, a few cycles early and late, and missing,
+       in both modes and across a switch
+   * - R8
+     - Back-to-back candidates. Two candidates a cycle apart both chose free
+       channel 5, because the table changed only when the delayed seed write
+       landed, and the second seed overwrote the first. The preamble's
+       sidebands give two peaks 750 Hz apart for one carrier, so one message
+       could give two records.
+     - medium
+     - The table is written when the seed is decided, only one candidate is
+       in the compare stages at a time, and the peak search waits on a full
+       candidate FIFO.
+     - bench case: two carriers crossing the threshold in one frame, and a
+       carrier first seen in its preamble, one channel and one record each
+   * - R9
+     - Insertion budget spent. 0.6 + 0.6 + 1.5 ns is exactly 2.7 ns before
+       the 5% late derate that sign-off applies to clock paths, and a
+       level-by-level estimate to ``u_bank0_ram`` gives 2.82 ns derated.
+     - medium
+     - Budget of 2.55 ns before derate, read at slow with the derate, with a
+       trunk of ``sg13g2_buf_16`` on a double-width rule through two levels
+       and clock gates cloned low in the tree.
+     - own insertion and skew script per mode and corner on the routed
+       design
+   * - R10
+     - Cell estimate. The units add to 32,600 cells at 48 channels, so the
+       31,000-cell rule would give about 35 channels, near the floor of 32.
+     - medium
+     - The first synthesis sets ``CHANNELS``. If the count is off with
+       ``CHANNELS`` at a bound, the planned size is corrected and no
+       function is cut or added.
+     - first synthesis, cell count by unit in runs/
+   * - R11
+     - South macro row. ``u_bank0_ram``, ``u_bank1_ram`` and
+       ``u_record_ram`` in one row need 1,698 um of a 1,750 um die, which
+       fails if the cell area comes in 10% under the estimate, and leaves
+       131 um of the south edge for 21 pins.
+     - medium
+     - The frame banks are stacked at the south-west corner facing across
+       the butterfly, so the south row is 1,241 um. The floorplan script
+       stops if a row does not fit.
+     - floorplan check in CI (macro sides, orientation and fit)
+
+=================
+2 Further Cases
+=================
+
+Four further faults were found by working cases through the plan while the
+specification was written. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Seed on stale state. A channel seeded while an earlier pass of it is
+       in flight, or issued for the first time with the state RAM still
+       holding the previous burst, runs on the old burst's state, and the
+       old write-back overwrites its new frequency.
+     - high
+     - A seed-pending flag. The first pass after a seed starts from the
+       seeded state and ignores the RAM, and the table ignores the
+       write-backs of a seed-pending channel.
+     - bench case: a channel released and seeded again within one sweep,
+       checking the frequency and the record of the new burst
+   * - F2
+     - Start time depends on level. The recorded burst start was the time
+       of detection, which varies by milliseconds with the signal level and
+       the frame phase.
+     - medium
+     - The time is captured at the frame-sync decision, which lies at a
+       fixed point of the burst, less ``START_OFFSET`` (220 ms at reset).
+     - ``+test=detect`` (bursts at two levels starting together), start
+       time checked against the true burst start
+   * - F3
+     - Reversed switch. A ``MODE`` write that reverses a switch before it
+       finishes can open both gates, and the OR of two asynchronous clocks
+       then gives a ``core_clk`` phase of 0.51 ns in a worked case.
+     - high
+     - A ``MODE`` write is accepted only when no switch is in progress and
+       completes only when its own switch is done.
+     - bench switching case: ``MODE`` written again during a switch, with
+       the phase check on ``core_clk``
+   * - F4
+     - Guards at the old rate. Guard entries made before a switch lie at
+       4/3 or 3/4 of the new frequencies and block valid carriers after the
+       switch.
+     - medium
+     - The guard table and the compare stages are cleared at a switch, and
+       channels released by it leave no guard entry.
+     - bench case: carrier present across a switch, seeded again at the new
+       rate

@@ -1,0 +1,549 @@
+##########################
+Harebell-SBP Specification
+##########################
+
+========
+1 Design
+========
+
+Harebell-SBP detects and demodulates first-generation 406 MHz distress
+beacons in the payload ASIC of a polar-orbiting search-and-rescue satellite.
+A beacon burst is a residual carrier, phase modulated by +/-1.1 rad in
+biphase-L at 400 bit/s, that carries a 112-bit or 144-bit message. The block
+takes complex samples from the digitizer, finds carriers with an FFT, tracks
+each burst in one of CHANNELS time-shared demodulator channels, and hands a
+256-bit record for each decoded message to the downlink formatter. It is
+implemented flat as one level (``harebell_sbp``) in IHP SG13G2, with nine
+single-port kit SRAMs, and closes at 115.2 MHz in two rate modes and in scan
+shift on one layout.
+
+1.1 Data flow
+=============
+
+Samples enter on the west side at 256 ksps in PRI and 192 ksps in RED, one
+strobe every 450 or 400 ``core_clk`` cycles. The front end removes DC from
+each rail and sends the sample two ways. The demodulator takes it at once,
+and the FFT detector takes a windowed copy. The detector transforms frames of
+512 samples (2 ms in PRI), averages bin power over about four frames and
+pushes the local peaks above a threshold into a candidate FIFO. The allocator
+compares each candidate with the frequency of every active channel and with
+recently released frequencies, and seeds the lowest free channel when
+nothing matches. The demodulator updates every channel once per sample in
+one pipeline, and writes the message bits of each channel into the message
+RAM. At burst end the record builder reads the channel's message words,
+stamps the burst, and writes the record into the record store, from which
+the downlink sends it as eight 32-bit beats on ``dl_clk``. Software sets the
+block up and reads its status over APB3 on ``pclk``.
+
+1.2 Units
+=========
+
+The units are listed in the following table with their instances and
+modules. The cell counts are the plan's first estimate at 48 channels and
+will be replaced by the first synthesis.
+
+===================================== =================== ================== ============
+Unit                                  Instance            Module             Cells (est.)
+===================================== =================== ================== ============
+Sample front end                      ``u_front_end``     sample_front_end          2,500
+FFT detector                          ``u_fft``           fft_detector              8,000
+Channel allocator                     ``u_alloc``         channel_allocator         7,000
+Demodulator engine                    ``u_demod``         demodulator               9,000
+Timestamp and record                  ``u_record``        record_builder            2,000
+Record store, FIFO and downlink       ``u_store``         record_store              1,500
+APB register file                     ``u_apb``           apb_registers             2,500
+Clock control and resets              ``u_clock``,        clock_control,              100
+                                      ``u_reset``         reset_control
+===================================== =================== ================== ============
+
+The estimates add up to 32,600 cells against the planned 31,000. The
+allocator is the only unit whose size follows CHANNELS, at about 120 cells a
+channel.
+
+1.3 Memories
+============
+
+All nine memories are single-port IHP macros behind the wrapper
+``sram_single_port``, which ties ``A_DLY`` high and the BIST port off. Only
+the message RAM uses bit masks. Every read is captured in a flop next to the
+macro before any logic. The following table lists the memories, with the
+sizes taken from the kit LEF.
+
+================================ ================================= ================= ===================================
+Instance                         Macro                             Size (um)         Use
+================================ ================================= ================= ===================================
+``u_front_end/u_window_ram``     RM_IHPSG13_1P_256x16_c2_bm_bist   236.80 x 118.78   window half, APB writes
+``u_fft/u_bank0_ram``            RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34   frame bank 0
+``u_fft/u_bank1_ram``            RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34   frame bank 1
+``u_fft/u_twiddle_ram``          RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78   twiddles, APB writes
+``u_fft/u_power_ram``            RM_IHPSG13_1P_512x16_c2_bm_bist   236.80 x 191.34   averaged bin power
+``u_demod/u_state0_ram``         RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    channel state bits 63:0
+``u_demod/u_state1_ram``         RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    channel state bits 127:64
+``u_demod/u_message_ram``        RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78   four message words a channel
+``u_store/u_record_ram``         RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34   128 records of four words
+================================ ================================= ================= ===================================
+
+The nine macros take 0.627 mm2, computed from these sizes.
+
+==========
+2 Capacity
+==========
+
+The sizing parameter is ``CHANNELS`` in ``harebell_pkg``, planned at 48 and
+allowed from 32 to 64. It sets the size of the allocator's table and compare
+array and the range of channel numbers used in the state and message RAMs.
+The first synthesis sets it to bring the block nearest 31,000 cells. If the
+count is still off with ``CHANNELS`` at a bound, the planned size is
+corrected here, and no function is cut or logic added to reach it.
+
+Every channel must be updated once per sample, so a sweep of all channels
+must end before the next sample strobe. A sweep takes CHANNELS x II cycles
+of issue plus the depth of the pipeline after the last issue, where II is the
+issue interval. The sample period is 115.2 MHz / 256 ksps = 450 cycles in PRI
+and 76.8 MHz / 192 ksps = 400 cycles in RED, so RED sets the budget:
+
+   CHANNELS x II + depth <= 400 at CHANNELS = 64
+
+With II of 6 the depth may be 16 cycles at most. The demodulator uses II = 4
+and a depth of 8 cycles (Demodulator engine, section 3.1), which gives 260 cycles at 64
+channels and leaves 140 cycles in RED. The measured figure is
+``SWEEP_CYCLES``, printed by the workload run as ``FIGURE sweep_cycles``.
+
+==================
+3 Clocks and Modes
+==================
+
+3.1 Clocks
+==========
+
+The block has six clocks, given in the following table by their constraint
+names. No other clock is created.
+
+============= ========================================= ======================= =====================================================
+Clock         Source                                    Period                  Domain
+============= ========================================= ======================= =====================================================
+``clk_pri``   port, USO-locked synthesizer              8.68 ns (115.2 MHz)     mux synchroniser, PRI side
+``clk_red``   port, redundant TCXO chain                13.02 ns (76.8 MHz)     mux synchroniser, RED side
+``core_clk``  generated at the glitch-free mux output   8.68 ns or 13.02 ns     processing, record store, FIFO write side, registers
+``pclk``      port, payload controller                  25 ns (40 MHz)          APB slave, ``MODE``, ``irq``
+``dl_clk``    port, downlink formatter                  50 ns (20 MHz)          FIFO read side, downlink
+``scan_clk``  port, tester                              40 ns (25 MHz)          every flop in shift
+============= ========================================= ======================= =====================================================
+
+``clk_red`` is asynchronous to ``clk_pri``, and both are asynchronous to
+``pclk`` and ``dl_clk``. Every crossing goes through a two-flop synchroniser
+or a four-phase handshake, and none is timed as a synchronous path.
+
+3.2 Modes
+=========
+
+The block is signed off in three modes on one layout. The modes are given in
+the following table.
+
+========= ============================ ==========================================================
+Mode      ``core_clk``                 Conditions
+========= ============================ ==========================================================
+``pri``   ``clk_pri``, 8.68 ns         main mode, RED gate shut by case analysis
+``red``   ``clk_red``, 13.02 ns        PRI gate shut by case analysis
+``shift`` ``scan_clk``, 40 ns          ``scan_mode`` = 1, ``scan_en`` = 1, every tree on ``scan_clk``
+========= ============================ ==========================================================
+
+In ``pri`` and ``red`` both references are defined, and only the selected
+one reaches ``core_clk``. Setup is checked at the slow corner (1.08 V,
+125 C) with 5% OCV and hold at the slow and fast corners, in all three modes.
+Setup uncertainty is 3% of the period (0.26 ns in PRI, 0.39 ns in RED), and
+hold uncertainty is 50 ps.
+
+3.3 Glitch-free mux
+===================
+
+Each reference passes a test mux and a latch clock gate, and the two gated
+clocks are inverted and combined in a NAND, which gives their OR. A gate's
+enable is set through a two-flop synchroniser in its own reference domain and
+rises only after the other gate has been seen closed. ``core_clk`` therefore
+stops low between sources, and no phase is shorter than the shorter phase of
+the two sources. In ``shift`` the test muxes select ``scan_clk`` on both
+references and on ``pclk`` and ``dl_clk``, and ``scan_mode`` forces the PRI
+gate open and the RED gate shut.
+
+The floor for any ``core_clk`` high or low phase is 4.3 ns, held at the
+``core_clk`` net at the mux output. A ``clk_pri`` with 50% duty gives
+4.34 ns phases, so only 40 ps are left for the source and the mux path
+together. The budget is split as follows.
+
+=============================================== ============
+Item                                            Phase (ns)
+=============================================== ============
+Half period of ``clk_pri``                          4.340
+Source duty error, 0.25% of 8.68 ns                -0.022
+Mux path fall delay less rise delay                -0.015
+Shortest phase at the mux output                    4.303
+Floor                                               4.300
+=============================================== ============
+
+The test mux, clock gate, inverter and NAND are chosen so that their summed
+fall-minus-rise delay stays within 15 ps at every corner. This is checked
+from Liberty before layout by ``tools/clock_balance.py``, which also shows
+that a plain OR chain fails. The chip must therefore supply ``clk_pri`` with
+a duty cycle of 50 +/- 0.25%. ``clk_red`` has 6.51 ns phases and needs only
+phases of 4.315 ns or more, which is a duty cycle between 34% and 66%. Phases at the sinks are reported by the
+switching simulation as well, but the floor applies at the mux output.
+
+===========
+4 Time Base
+===========
+
+Time is kept as 32-bit seconds and a 28-bit fraction counted in units of
+1/230.4 MHz. One ``core_clk`` cycle is exactly 2 units in PRI and 3 units in
+RED, so a mode switch changes the step and not the scale. The fraction wraps
+at 230,400,000 into the seconds. The synchronised rising edge of ``pps``
+restarts the fraction and advances the seconds only when the fraction it
+replaces is at least 115,200,000 (half a second). An edge that comes just
+after a wrap is therefore not counted twice, and one that comes late is
+counted once. The replaced fraction is kept for software in
+``PPS_FRACTION``. Without ``pps`` the count runs free on the reference. The
+exact cycle rules are given in Timestamp and record, section 1.
+
+A record carries the start time of its burst, which is the time of the
+frame-sync decision less ``START_OFFSET``. The decision comes at a fixed
+point of the beacon format, 160 ms of carrier and 24 bits (60 ms) after the
+burst starts, so the reset value of 220 ms (50,688,000 units) gives the
+burst start at any signal level.
+
+========
+5 Resets
+========
+
+Each clock domain has its own active-low reset port. Every reset is asserted
+asynchronously and released through a two-flop synchroniser on the clock of
+each domain that it clears. ``scan_mode`` holds every asynchronous reset
+inactive. Crossings are four-phase and level based, so a reset of either
+side leaves the other consistent, and no port accepts a transfer while the
+logic behind it is in reset. No clock needs to run while a reset is
+asserted, so each minimum length is one cycle of the slowest clock that the
+reset reaches. The following table gives each reset, its minimum length and
+what it does when it is asserted alone. Section 17, 2.1 and 2.2, gives the
+detail.
+
+============== ======== ==========================================================================
+Port           Minimum  Reset of this domain alone
+============== ======== ==========================================================================
+``rst_n``      50 ns    Clears the core domain, empties the record store and the FIFO on both
+                        sides, and closes both clock gates. ``MODE`` is kept and the mux reopens
+                        into it. APB core and ``MODE`` accesses end with ``apb_pslverr`` until
+                        the release is seen in ``pclk``. A record being sent ends without
+                        ``dl_last`` and is not sent again.
+``presetn``    25 ns    Clears the APB slave, ``irq`` and the ``pclk`` side of every handshake.
+                        ``MODE``, the core registers, the store and a switch in progress are
+                        kept. An access cut by the reset may or may not have been performed.
+``dl_rst_n``   50 ns    Clears the downlink sender and the FIFO read side, and through a
+                        handshake the write side. The store keeps its records, and the record
+                        being sent ends without ``dl_last`` and is sent again from beat 0.
+============== ======== ==========================================================================
+
+The 50 ns of ``rst_n`` is one ``dl_clk`` cycle, because the core reset also
+resets the FIFO read side. At power-on ``rst_n`` and ``presetn`` must be low
+together for at least 25 ns with ``pclk`` running.
+
+``MODE`` returns to PRI only while ``rst_n`` and ``presetn`` are both
+asserted, which is the power-on case. A reset of one domain alone therefore
+never switches the clock.
+
+=============
+6 Mode Switch
+=============
+
+A switch between PRI and RED is commanded by a write of ``MODE`` over APB
+while both references run. It needs no reset, and it keeps every register
+and every record. The gate of the old reference closes, ``core_clk`` stops
+low, and the gate of the new reference opens once the closed gate has been
+seen. ``core_mode_red`` then follows the open gate in the core domain, and
+``mode_switch`` pulses for one ``core_clk`` cycle. A write of the mode
+already selected does nothing. The following table gives the effect of the
+switch on each unit.
+
+==================== ==========================================================================================
+Unit                 Effect of the switch
+==================== ==========================================================================================
+Clock control        old gate closed, ``core_clk`` low for 20 to 65 ns, new gate opened,
+                     ``mode_switch`` pulsed two cycles later
+Front end            samples during the pause are lost, the frame index restarts on ``frame_restart``
+FFT detector         restarts: frame abandoned, FIFO emptied, first new frame written instead of averaged
+Allocator            channels that are active and not record-pending are released without a guard entry and
+                     counted, the guard table and compare stages are cleared, kept channels are marked carried
+Demodulator          dump counter restarts, the timing registers of the new mode apply
+Record builder       time step changes between 2 and 3, pending channels are drained with the mode of their seed
+Store and registers  unchanged, ``IRQ_PENDING`` bit 2 is set when the switch is done
+==================== ==========================================================================================
+
+Active channels are released because the sample rate, and with it every NCO
+word and bit period, changes by 4/3. Record-pending channels are finished,
+because their message words are complete and hold the mode in which they
+were received. The switch as seen by software is specified in the
+Harebell-SBP interface, Mode switch.
+
+===========
+7 Floorplan
+===========
+
+7.1 Outline
+===========
+
+The outline is a rectangle of width to height 1.25:1 less a keep-out at the
+north-east corner of a quarter of the width by a quarter of the height,
+which holds the chip's process and total-dose monitor. The keep-out takes no
+cells and no Metal1 to Metal5. Utilisation is the cell area plus the SRAM
+area over the core area less the keep-out, and starts at 53%. The usable
+area is 15/16 of the rectangle.
+
+The plan's first estimate is 0.58 mm2 of cells and 0.63 mm2 of SRAM, so
+the outline follows as below. It is an estimate only and is replaced by the
+figures of the first synthesis. The outline is fixed at RTL freeze.
+
+============================================================ ==============
+Quantity                                                     Value
+============================================================ ==============
+Cells and SRAM, plan estimate                                1.21 mm2
+Usable area at 53%, 1.21 / 0.53                              2.28 mm2
+Rectangle, 2.28 x 16 / 15                                    2.44 mm2
+Height, sqrt(2.44 / 1.25)                                    1,396 um
+Width, 1.25 x height                                         1,745 um
+Outline taken                                                1,750 x 1,400 um
+Keep-out                                                     437.5 x 350 um
+Utilisation at the outline taken                             52.7%
+============================================================ ==============
+
+The core is taken as the die in this estimate. The floorplan script
+computes the outline from the synthesised area and the real core margins.
+
+7.2 Macros
+==========
+
+Data flows west to east, so the front end and FFT take the west half and
+the demodulator, record builder and downlink the east half. The pins of an
+IHP SRAM are all on its bottom edge. A macro on the south edge is therefore
+flipped (MX) and one on the north edge is placed R0, so that both face the
+logic. The following table gives the macro plan. The floorplan script
+computes every position from the die and the macro sizes, keeps channels of
+at least 40 um, and stops with a message if a row does not fit the core.
+
+================== ======================================================== ===========
+Macro              Place                                                    Orientation
+================== ======================================================== ===========
+``u_bank0_ram``    south-west corner, on the south edge                     MX
+``u_bank1_ram``    above ``u_bank0_ram``, across the butterfly              R0
+``u_record_ram``   south edge, east end                                     MX
+``u_window_ram``   north edge, west of the keep-out, first from the west    R0
+``u_twiddle_ram``  north edge, after ``u_window_ram``                       R0
+``u_power_ram``    north edge, after ``u_twiddle_ram``                      R0
+``u_message_ram``  east column above ``u_record_ram``, pins south           R0
+``u_state0_ram``   east column above ``u_message_ram``                      MX
+``u_state1_ram``   above ``u_state0_ram``, across the demodulator datapath  R0
+================== ======================================================== ===========
+
+The south row is ``u_bank0_ram`` and ``u_record_ram`` with one channel,
+416.64 + 40 + 784.48 = 1,241 um, which leaves about 500 um of the south
+edge for its pins. The north row is 236.80 + 416.64 + 236.80 + 2 x 40 =
+970 um of the 1,312 um west of the keep-out, which leaves about 340 um for
+the APB logic and the clock control beside the keep-out. The east column
+holds 439 um of macros in the 1,050 um below the keep-out.
+
+7.3 Logic and pins
+==================
+
+The allocator sits in the centre, between the FFT's peak search and the
+demodulator. The APB slave and register storage sit on the north edge
+between ``u_power_ram`` and the clock ports. The clock control sits at
+``clk_pri`` and ``clk_red`` beside the keep-out. The downlink FIFO read side
+sits at the east edge above ``u_record_ram``. The pins are placed by script
+on the sides given in the following table.
+
+====== ================================================================================ ====
+Side   Ports                                                                            Pins
+====== ================================================================================ ====
+West   ``smp_i``, ``smp_q``, ``smp_valid``                                                25
+North  ``clk_pri``, ``clk_red`` and ``rst_n`` beside the keep-out, then ``pclk``,           86
+       ``presetn`` and the APB ports to the west of them
+East   ``dl_clk``, ``dl_rst_n``, ``dl_data``, ``dl_valid``, ``dl_last``, ``dl_ready``       37
+South  ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``pps``,        21
+       ``irq``
+====== ================================================================================ ====
+
+7.4 Power grid
+==============
+
+The grid uses Metal1 rails along the rows, horizontal Metal5 stripes over
+the core and across every SRAM's Metal4 supply pins, and vertical TopMetal1
+stripes, which are the block's supply pins. There is no Metal1 or Metal5 in
+the keep-out and no TopMetal2 anywhere, because TopMetal2 belongs to the
+chip. Signals route on Metal1 to Metal5.
+
+Static IR drop is limited to 2.5% per rail, which is 30 mV at the nominal
+1.20 V. This limit is the block's own share, since the chip's drop adds to
+it. The analysis places the sources where the chip's TopMetal2 straps are
+assumed to cross the TopMetal1 stripes, as written in the Harebell-SBP
+integration notes.
+
+============
+8 Clock Tree
+============
+
+The ``core_clk`` tree starts at the mux beside the keep-out, about 1.1 mm
+from the centre of its sinks and about 2.3 mm from the farthest sink
+(``u_bank0_ram``). Insertion delay from either reference port through the
+mux to every flop and SRAM clock pin must be 2.7 ns or less, read at the
+slow corner with the 5% late derate. The budget before derate is therefore
+2.7 / 1.05 = 2.57 ns, taken as 2.55 ns (2.68 ns derated) and split as in the
+following table.
+
+==================================================================== ==========
+Segment                                                              Budget
+==================================================================== ==========
+Test mux, clock gate and combining stage                             0.60 ns
+Trunk of ``sg13g2_buf_16``, double width and spacing, two levels     0.50 ns
+Distribution, at most eight sinks a buffer                           1.45 ns
+Total before derate                                                  2.55 ns
+==================================================================== ==========
+
+Clock gates are cloned low in the tree, so that each replaces a buffer level
+instead of adding one. Skew is held to 0.6 ns over the flops and SRAM clock
+pins of ``core_clk`` in PRI and RED. The SRAM clock pins are scheduled about
+0.3 ns early within that window, which helps both the SRAM read paths and the
+SRAM input hold times (up to 1.05 ns at the slow corner). The ``pclk`` and
+``dl_clk`` trees serve compact regions and are held to 0.5 ns of skew.
+
+================
+9 Timing Budgets
+================
+
+9.1 SRAM reads
+==============
+
+Every SRAM output is captured in a flop before any logic. The access time of
+the kit macros at the slow corner is 5.1 to 6.5 ns (plan figure). The
+following table gives the slowest read in PRI.
+
+=================================================== ==========
+Item                                                Time (ns)
+=================================================== ==========
+Period                                                  8.68
+Access, 6.5 ns with 5% OCV                             -6.83
+Setup uncertainty                                      -0.26
+Left before clock derate, setup and wire                1.59
+=================================================== ==========
+
+The plan estimates about 1.2 ns after the clock-path derate and the capture
+setup. The early SRAM clock adds about 0.3 ns to that.
+
+9.2 Logic stages
+================
+
+A 16 x 16 multiply takes about 6.8 ns of the 8.68 ns period at the slow
+corner. Each multiply of 12 bits or more therefore has registered operands
+and product and nothing else in its stage. A 16 x 16 multiply is split over
+two stages if its placed slack is under 5% of the period (0.43 ns). The
+allocator's compare takes at least two stages, and the candidate is
+registered again near the compare array. Any path longer than about 600 um,
+such as between the FFT's north and south memories, gets a transport
+register.
+
+The port budgets are given in the Harebell-SBP interface, Ports.
+
+===============
+10 Input Levels
+===============
+
+Detection and demodulation are specified at a carrier of 256 LSB amplitude
+per rail and C/N0 of 45 dB-Hz. The noise is complex, white and Gaussian,
+with a variance of N0 x fs / 2 per rail. The carrier power is 256^2 =
+65,536 LSB^2, so N0 is 2.07 LSB^2/Hz and the noise has a standard deviation
+of 515 LSB per rail at 256 ksps and 446 LSB per rail at 192 ksps. The
+following table lists the figures that the unit sections state for this
+level.
+
+========================================================== ============== ==========================
+Figure                                                     Value          Stated in
+========================================================== ============== ==========================
+Averaged bin power, carrier centred on a bin               2,040          FFT detector, 5
+Averaged bin power, carrier half-way between bins          1,471          FFT detector, 5
+Averaged bin power of the noise, highest of 512 bins       127            FFT detector, 5
+``THRESHOLD`` reset value                                  512            FFT detector, 5
+Carrier loop pull-in from the seed within the carrier      250 Hz         Demodulator engine, 4.4
+Mean power in the record                                   about 1,250    Demodulator engine, 7
+========================================================== ============== ==========================
+
+The power figures come from the bit-accurate model, as stated in
+FFT detector, section 5. They were not rerun for this section.
+
+===============
+11 Verification
+===============
+
+A bit-accurate Python model comes before the RTL. It takes samples and APB
+writes and gives records, register reads and downlink beats, and it checks
+detection and demodulation at the input level of section 10 at the true bit
+rate. The self-checking testbench is written from this specification by an
+engineer other than the RTL author. It has at most twelve runs totalling
+under 40 seconds, selected by ``+test=``. The runs are listed in the
+following table.
+
+================================== ===================================================================
+Run                                Covers
+================================== ===================================================================
+``+test=workload``                 every channel active, ``FIGURE sweep_cycles`` and ``FIGURE channels``
+``+test=detect``                   short, long and self-test bursts at two levels, from samples to
+                                   downlink beats
+switching                          100 switches each way at random phase within 40,000 cycles,
+                                   every record checked, bursts ending just before a switch
+resets                             each reset alone in mid-traffic, the downlink resets at every beat
+                                   of a record, an access in the first cycle after each reset
+carrier across a switch            no channel seeded at the old rate
+register map                       every register, reset values, ``apb_pslverr`` cases
+back-pressure and full store       ``dl_ready`` held low, drops counted
+================================== ===================================================================
+
+The names of the other runs are set by the testbench as they are written. The
+project's own scripts cover what sign-off does not measure: the switching
+simulation on the final netlist with layout delays at every corner,
+reporting the shortest ``core_clk`` high and low phases at the mux output and
+at the sinks, scan shift through every chain, a four-state reset simulation,
+insertion delay and skew per mode and clock, utilisation, and the floorplan
+and scan check in CI.
+
+===================
+12 Sample Front End
+===================
+
+.. include:: spec/front_end.rst
+   :start-line: 3
+
+===============
+13 FFT Detector
+===============
+
+.. include:: spec/fft.rst
+   :start-line: 3
+
+====================
+14 Channel Allocator
+====================
+
+.. include:: spec/allocator.rst
+
+=====================
+15 Demodulator Engine
+=====================
+
+.. include:: spec/demodulator.rst
+
+=======================
+16 Timestamp and Record
+=======================
+
+.. include:: spec/record.rst
+
+==============
+17 Second Ring
+==============
+
+.. include:: spec/second_ring.rst

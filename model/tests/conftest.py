@@ -1,0 +1,8 @@
+# =============================================================================
+# conftest.py    Model import path for the tests
+# =============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))

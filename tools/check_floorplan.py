@@ -1,0 +1,386 @@
+# =============================================================================
+# check_floorplan.py    Floorplan, grid and scan targets of a placed block
+# =============================================================================
+"""Usage: openroad -python -exit tools/check_floorplan.py DESIGN [--unstitched]
+
+DESIGN is an .odb, or a .def read with the flow's LEFs. The settings are read
+from flow/config.mk and flow/scripts/fastroute.tcl. --unstitched accepts a
+database from before scan stitching. Exit status 1 lists every miss.
+"""
+
+import os
+import re
+import sys
+
+import odb
+
+CONFIG = "flow/config.mk"
+FASTROUTE = "flow/scripts/fastroute.tcl"
+
+# Macro plan: instance, orientation, edges of the core that it must touch
+MACROS = {
+    "u_bank0_ram":   ("MX", {"south", "west"}),
+    "u_bank1_ram":   ("R0", {"west"}),
+    "u_record_ram":  ("MX", {"south", "east"}),
+    "u_window_ram":  ("R0", {"north", "west"}),
+    "u_twiddle_ram": ("R0", {"north"}),
+    "u_power_ram":   ("R0", {"north"}),
+    "u_message_ram": ("R0", {"east"}),
+    "u_state0_ram":  ("MX", {"east"}),
+    "u_state1_ram":  ("R0", {"east"}),
+}
+
+# Pin sides, by port name pattern
+SIDES = [
+    (r"smp_", "west"),
+    (r"(clk_pri|clk_red|rst_n|pclk|presetn|apb_)", "north"),
+    (r"dl_", "east"),
+    (r"(scan_|pps$|irq$)", "south"),
+]
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+CLOCKS_NEAR_KEEPOUT_UM = 60.0
+CHANNEL_UM = 40.0
+MAX_UTILISATION = 0.72
+CHAIN_SPREAD = 1.25
+
+
+class Check:
+    def __init__(self):
+        self.misses = []
+
+    def require(self, condition, message):
+        if not condition:
+            self.misses.append(message)
+        return condition
+
+
+def settings():
+    values = {}
+    with open(CONFIG) as config:
+        for line in config:
+            found = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if found:
+                values[found[1]] = found[2]
+    with open(FASTROUTE) as script:
+        found = re.search(r"set_routing_layers\s+-signal\s+(\S+)", script.read())
+        values["signal_layers"] = found[1] if found else ""
+    return values
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        odb.read_db(db, path)
+        return db.getChip().getBlock()
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    srams = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    odb.read_lef(db, os.path.join(platform, "sg13g2_tech.lef"))
+    odb.read_lef(db, os.path.join(platform, "sg13g2_stdcell.lef"))
+    for name in sorted(os.listdir(srams)):
+        if name.startswith("RM_IHPSG13_1P_"):
+            odb.read_lef(db, os.path.join(srams, name))
+    return odb.read_def(db.getTech(), path).getBlock()
+
+
+def overlaps(box, region):
+    return box.xMin() < region[2] and box.xMax() > region[0] and box.yMin() < region[3] and box.yMax() > region[1]
+
+
+# -----------------------------------------------------------------------------
+# Utilisation and outline
+# -----------------------------------------------------------------------------
+def check_outline(block, values, keepout, check):
+    dbu = block.getDbUnitsPerMicron()
+    die, core = block.getDieArea(), block.getCoreArea()
+    aspect = die.dx() / die.dy()
+    check.require(abs(aspect / float(values["CORE_ASPECT"]) - 1) < 0.01,
+                  f"outline: die aspect {aspect:.3f}, not {values['CORE_ASPECT']}")
+
+    inside = [max(keepout[0], core.xMin()), max(keepout[1], core.yMin()), core.xMax(), core.yMax()]
+    free = core.dx() * core.dy() - max(0, inside[2] - inside[0]) * max(0, inside[3] - inside[1])
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isFiller() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        used += master.getWidth() * master.getHeight()
+    utilisation = used / free
+    target = float(values["CORE_UTILIZATION_TARGET"])
+    print(f"outline: die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, utilisation {100 * utilisation:.1f}%")
+    check.require(target - 0.005 <= utilisation <= MAX_UTILISATION,
+                  f"outline: utilisation {100 * utilisation:.1f}% outside {100 * target:.0f} to {100 * MAX_UTILISATION:.0f}%")
+
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+def check_keepout(block, keepout, check):
+    tech = block.getDataBase().getTech()
+    for inst in block.getInsts():
+        check.require(not (inst.isPlaced() and overlaps(inst.getBBox(), keepout)),
+                      f"keep-out: instance {inst.getName()} lies in it")
+    for row in block.getRows():
+        check.require(not overlaps(row.getBBox(), keepout), f"keep-out: row {row.getName()} enters it")
+
+    blocked = any(b.getBBox().xMin() <= keepout[0] and b.getBBox().yMin() <= keepout[1]
+                  and not b.isSoft() for b in block.getBlockages())
+    check.require(blocked, "keep-out: no placement blockage covers it")
+    for name in SIGNAL_LAYERS:
+        layer = tech.findLayer(name)
+        covered = any(o.getBBox().getTechLayer() == layer and o.getBBox().xMin() <= keepout[0]
+                      and o.getBBox().yMin() <= keepout[1] for o in block.getObstructions())
+        check.require(covered, f"keep-out: no {name} routing obstruction covers it")
+
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layers = [box.getTechLayer()] if not box.isVia() else []
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layers = [via.getTopLayer(), via.getBottomLayer()]
+                for layer in layers:
+                    check.require(not (layer.getName() in SIGNAL_LAYERS and overlaps(box, keepout)),
+                                  f"keep-out: {net.getName()} has {layer.getName()} in it")
+        for shape in wire_shapes(net):
+            check.require(not (shape[0] in SIGNAL_LAYERS and overlaps(shape[1], keepout)),
+                          f"keep-out: {net.getName()} routes {shape[0]} through it")
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                check.require(not overlaps(box, keepout), f"keep-out: pin {bterm.getName()} lies in it")
+
+
+def wire_shapes(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    iterator = odb.dbWireShapeItr()
+    iterator.begin(wire)
+    shape = odb.dbShape()
+    while iterator.next(shape):
+        if not shape.isVia():
+            shapes.append((shape.getTechLayer().getName(), shape.getBox()))
+    return shapes
+
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+def check_pins(block, keepout, check):
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side = next((side for pattern, side in SIDES if re.match(pattern, name)), None)
+        if not check.require(side is not None, f"pins: {name} has no side in the plan"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not check.require(boxes, f"pins: {name} is not placed"):
+            continue
+        box = boxes[0]
+        edge = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+        check.require(edge[side], f"pins: {name} is not on the {side} edge")
+        if name in ("clk_pri", "clk_red"):
+            distance = (keepout[0] - box.xMax()) / dbu
+            check.require(edge["north"] and 0 <= distance <= CLOCKS_NEAR_KEEPOUT_UM,
+                          f"pins: {name} is {distance:.0f} um from the keep-out")
+
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+def check_macros(block, keepout, check):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    placed = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        found = re.search(r"(u_[a-z0-9]+_ram)", inst.getName())
+        if check.require(found and found[1] in MACROS, f"macros: {inst.getName()} is not in the plan"):
+            placed[found[1]] = inst
+    for name, (orient, edges) in MACROS.items():
+        if not check.require(name in placed, f"macros: {name} is missing"):
+            continue
+        inst = placed[name]
+        box = inst.getBBox()
+        check.require(inst.getOrient() == orient, f"macros: {name} is {inst.getOrient()}, not {orient}")
+        check.require(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"macros: {name} is not fixed")
+        touches = {"west": box.xMin() == core.xMin(), "east": box.xMax() == core.xMax(),
+                   "south": box.yMin() == core.yMin(),
+                   "north": core.yMax() - box.yMax() < block.getRows()[0].getSite().getHeight()}
+        for edge in edges:
+            check.require(touches[edge], f"macros: {name} is off the {edge} edge of the core")
+        check.require(box.xMax() + CHANNEL_UM * dbu <= keepout[0] or box.yMax() + CHANNEL_UM * dbu <= keepout[1],
+                      f"macros: {name} is within {CHANNEL_UM:.0f} um of the keep-out")
+    names = sorted(placed)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = placed[first].getBBox(), placed[second].getBBox()
+            gap = max(b.xMin() - a.xMax(), a.xMin() - b.xMax(), b.yMin() - a.yMax(), a.yMin() - b.yMax())
+            check.require(gap >= CHANNEL_UM * dbu - 1, f"macros: {first} and {second} are {gap / dbu:.1f} um apart")
+
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+def check_layers(block, values, check):
+    check.require(values.get("MAX_ROUTING_LAYER") == "Metal5", "layers: MAX_ROUTING_LAYER is not Metal5")
+    check.require(values["signal_layers"].endswith("-Metal5"), "layers: global routing goes above Metal5")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    names = {via.getTopLayer().getName(), via.getBottomLayer().getName()}
+                    check.require("TopMetal2" not in names, f"layers: {net.getName()} has a via to TopMetal2")
+                else:
+                    name = box.getTechLayer().getName()
+                    check.require(name in GRID_LAYERS, f"layers: {net.getName()} grid on {name}")
+        for name, _ in wire_shapes(net):
+            check.require(name in SIGNAL_LAYERS, f"layers: {net.getName()} routed on {name}")
+    for bterm in block.getBTerms():
+        layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            check.require(layers == {"TopMetal1"}, f"layers: supply pin {bterm.getName()} on {sorted(layers)}")
+        else:
+            check.require(layers <= set(SIGNAL_LAYERS), f"layers: pin {bterm.getName()} on {sorted(layers)}")
+
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+PASSING = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def through_buffers(net, forward):
+    """The net reached from net through buffers, delay cells and inverter pairs."""
+    while net is not None:
+        if forward:
+            step = [i for i in loads(net) if PASSING.match(i.getInst().getMaster().getName())]
+            if len(step) != 1 or len(loads(net)) != 1:
+                return net
+            net = step[0].getInst().getFirstOutput().getNet()
+        else:
+            source = driver(net)
+            if source is None or not PASSING.match(source.getInst().getMaster().getName()):
+                return net
+            net = source.getInst().findITerm("A").getNet()
+    return net
+
+
+def clock_root(inst, pin):
+    net = inst.findITerm(pin).getNet()
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return net.getName()
+        cell = source.getInst()
+        master = cell.getMaster().getName()
+        if PASSING.match(master) or re.match(r"sg13g2_s?lgcp_", master):
+            net = cell.findITerm("A" if cell.findITerm("A") else "CLK").getNet()
+        else:
+            return cell.getName()
+    return None
+
+
+def check_chains(block, values, unstitched, check):
+    flops = [i for i in block.getInsts() if i.findITerm("SCD") and i.findITerm("SCE")
+             and not re.match(r"sg13g2_s?lgcp_", i.getMaster().getName())]
+    check.require(flops, "scan: the design has no scan flops")
+    scan_enable = through_buffers(block.findBTerm("scan_en").getNet(), True)
+    enables = {block.findBTerm("scan_en").getNet().getName()}
+    for inst in flops:
+        net = inst.findITerm("SCE").getNet()
+        check.require(net is not None and through_buffers(net, False).getName() in enables | {scan_enable.getName()},
+                      f"scan: {inst.getName()} SCE is not on scan_en")
+    stitched = [i for i in flops if i.findITerm("SCD").getNet() is not None
+                and driver(i.findITerm("SCD").getNet()) is not None]
+    if not stitched and unstitched:
+        print("scan: chains not stitched yet")
+        return
+
+    count = int(values.get("SCAN_CHAINS", 8))
+    seen, lengths = set(), []
+    for chain in range(count):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        net = through_buffers(port.getNet(), True)
+        length, previous, last = 0, None, None
+        while True:
+            successors = [i for i in loads(net) if i.getMTerm().getName() in ("SCD", "D")]
+            step = next((i for i in successors if i.getMTerm().getName() == "SCD"), None)
+            latch = next((i for i in successors if i.getInst().getMaster().getName().startswith("sg13g2_dllrq")), None)
+            if latch is not None:
+                check.require(previous is not None and clock_root(latch.getInst(), "GATE_N") == clock_root(previous, "CLK"),
+                              f"scan: lockup {latch.getInst().getName()} is not on the launching tree")
+                net = through_buffers(latch.getInst().findITerm("Q").getNet(), True)
+                previous = None
+                continue
+            if step is None:
+                break
+            inst = step.getInst()
+            if not check.require(inst.getName() not in seen, f"scan: {inst.getName()} is in two chains"):
+                break
+            seen.add(inst.getName())
+            if previous is not None:
+                check.require(clock_root(inst, "CLK") == clock_root(previous, "CLK"),
+                              f"scan: chain {chain} crosses trees at {inst.getName()} without a lockup latch")
+            previous = last = inst
+            length += 1
+            net = through_buffers(inst.findITerm("Q").getNet(), True)
+        ends = [b.getName() for b in net.getBTerms()]
+        check.require(f"scan_out[{chain}]" in ends, f"scan: chain {chain} does not reach scan_out[{chain}]")
+        check.require(last is not None and "first_stage" not in last.getName(),
+                      f"scan: chain {chain} ends on a synchroniser's first stage")
+        lengths.append(length)
+        print(f"scan: chain {chain}, {length} registers")
+    check.require(len(seen) == len(flops), f"scan: {len(flops) - len(seen)} scan flops are in no chain")
+    check.require(lengths and min(lengths) > 0 and max(lengths) <= CHAIN_SPREAD * min(lengths),
+                  f"scan: chain lengths {min(lengths, default=0)} to {max(lengths, default=0)} are unbalanced")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+def main(arguments):
+    paths = [a for a in arguments if not a.startswith("--")]
+    if len(paths) != 1:
+        print(__doc__)
+        return 2
+    values = settings()
+    block = load(paths[0])
+    die = block.getDieArea()
+    keepout = [die.xMax() - die.dx() // 4, die.yMax() - die.dy() // 4, die.xMax(), die.yMax()]
+
+    check = Check()
+    check_outline(block, values, keepout, check)
+    check_keepout(block, keepout, check)
+    check_pins(block, keepout, check)
+    check_macros(block, keepout, check)
+    check_layers(block, values, check)
+    check_chains(block, values, "--unstitched" in arguments, check)
+
+    for miss in check.misses:
+        print(f"FAIL {miss}")
+    print(f"check_floorplan: {'FAIL' if check.misses else 'PASS'} ({len(check.misses)} misses)")
+    return 1 if check.misses else 0
+
+
+sys.exit(main(sys.argv[1:]))
