@@ -200,17 +200,21 @@ module channel_allocator
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+  logic [CHANNEL_BITS:0] switch_drops_held;
+
+  // The release count is added a cycle after the switch, to keep the
+  // popcount and the counter's adder in separate cycles.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       seed_count           <= '0;
+      switch_drops_held    <= '0;
       switch_release_count <= '0;
     end else begin
       if (seed_taken) begin
         seed_count <= seed_count + 1'b1;
       end
-      if (mode_switch) begin
-        switch_release_count <= switch_release_count + COUNTER_BITS'(switch_drops);
-      end
+      switch_drops_held    <= switch_drops;
+      switch_release_count <= switch_release_count + COUNTER_BITS'(switch_drops_held);
     end
   end
 

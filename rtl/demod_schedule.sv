@@ -20,7 +20,8 @@ module demod_schedule
   output logic [CHANNEL_BITS-1:0] issue_channel,
   output logic [SAMPLE_BITS-1:0]  held_i,
   output logic [SAMPLE_BITS-1:0]  held_q,
-  output logic                    dump
+  output logic                    dump,
+  output logic [2:0]              dump_shift
 );
 
   // Last channel's pending flag leaves in this cycle
@@ -58,17 +59,31 @@ module demod_schedule
   // ---------------------------------------------------------------------------
   // Sample hold and dump counter
   // ---------------------------------------------------------------------------
+  logic [2:0] shift_for_decimation;
+
+  always_comb begin
+    casez (decimation)
+      5'b1???? : shift_for_decimation = 3'd4;
+      5'b01??? : shift_for_decimation = 3'd3;
+      5'b001?? : shift_for_decimation = 3'd2;
+      5'b0001? : shift_for_decimation = 3'd1;
+      default  : shift_for_decimation = 3'd0;
+    endcase
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       held_i       <= '0;
       held_q       <= '0;
       dump         <= 1'b0;
+      dump_shift   <= '0;
       sample_index <= '0;
     end else if (mode_switch) begin
       sample_index <= '0;
     end else if (start) begin
-      held_i <= sample_i;
-      held_q <= sample_q;
+      held_i     <= sample_i;
+      held_q     <= sample_q;
+      dump_shift <= shift_for_decimation;
       if (sample_index >= last_index) begin
         dump         <= 1'b1;
         sample_index <= '0;

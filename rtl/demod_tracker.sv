@@ -7,7 +7,6 @@ module demod_tracker
 (
   input  logic                      clock,
   input  logic                      reset_n,
-  input  logic [4:0]                decimation,
   input  logic [7:0]                half_bit_dumps,
   input  logic [3:0]                proportional_shift,
   input  logic [3:0]                integral_shift,
@@ -15,6 +14,7 @@ module demod_tracker
   input  logic [7:0]                lock_loss_dumps,
   input  logic [15:0]               lock_level,
   input  logic                      dump,
+  input  logic [2:0]                dump_shift,
 
   // Stage 2
   input  logic                      valid_2,
@@ -123,7 +123,6 @@ module demod_tracker
   // Stage 5: dump values, loop corrections, lock count and sums
   // ---------------------------------------------------------------------------
   logic               run_5;
-  logic [2:0]         dump_shift;
   logic signed [13:0] quadrature_dump;
   logic [19:0]        proportional;
   logic [19:0]        integral;
@@ -137,16 +136,6 @@ module demod_tracker
   logic               at_end_5;
 
   assign run_5 = run_pipe[2];
-
-  always_comb begin
-    casez (decimation)
-      5'b1???? : dump_shift = 3'd4;
-      5'b01??? : dump_shift = 3'd3;
-      5'b001?? : dump_shift = 3'd2;
-      5'b0001? : dump_shift = 3'd1;
-      default  : dump_shift = 3'd0;
-    endcase
-  end
 
   assign quadrature_dump = quadrature_total >>> dump_shift;
 
@@ -162,7 +151,7 @@ module demod_tracker
     .correction (integral)
   );
 
-  // Lock is judged only after frame sync, while the loop has settled
+  // Lock is judged only after frame sync, once the loop has pulled in
   assign below_level = 17'(in_phase_total) < signed'({1'b0, lock_level});
 
   always_comb begin
@@ -267,10 +256,6 @@ module demod_tracker
   logic               previous_sign;
   logic               transition;
   logic               early;
-  logic               coarse;
-  logic [7:0]         step;
-  logic [14:0]        double_transition;
-  logic [13:0]        half_magnitude;
   logic [7:0]         dump_count_next;
   logic               slip_next;
   logic               evaluate;
@@ -285,14 +270,6 @@ module demod_tracker
   assign transition    = (half_sign != previous_sign) && transition_sum_6 != 14'sd0;
   assign early         = ~transition_sum_6[13] == previous_sign;
 
-  assign double_transition = transition_sum_6[13] ? 15'd0 - {transition_sum_6, 1'b0}
-                                                  : {transition_sum_6, 1'b0};
-  assign half_magnitude    = half_sum_6[13] ? 14'd0 - half_sum_6 : half_sum_6;
-
-  // Large steps only before frame sync, to pull in within the bit-sync ones
-  assign coarse = ~state_6.synced && double_transition > {1'b0, half_magnitude};
-  assign step   = coarse ? {2'b00, half_bit_dumps[7:2]} : 8'd1;
-
   always_comb begin
     dump_count_next = state_6.dump_count;
     slip_next       = state_6.slip;
@@ -306,10 +283,10 @@ module demod_tracker
       dump_count_next = 8'd0;
       if (evaluate && transition) begin
         if (early) begin
-          dump_count_next = half_bit_dumps - step;
+          dump_count_next = half_bit_dumps - 8'd1;
           slip_next       = 1'b1;
         end else begin
-          dump_count_next = step;
+          dump_count_next = 8'd1;
         end
       end
     end

@@ -63,6 +63,7 @@ module demodulator
   logic [SAMPLE_BITS-1:0] held_i;
   logic [SAMPLE_BITS-1:0] held_q;
   logic                   dump;
+  logic [2:0]             dump_shift;
 
   demod_schedule #(
     .CYCLE_BITS (CYCLE_BITS)
@@ -80,7 +81,8 @@ module demodulator
     .issue_channel (issue_channel),
     .held_i        (held_i),
     .held_q        (held_q),
-    .dump          (dump)
+    .dump          (dump),
+    .dump_shift    (dump_shift)
   );
 
   // Pipeline registers clock only during a sweep
@@ -211,7 +213,6 @@ module demodulator
   demod_tracker u_tracker (
     .clock              (pipe_clock),
     .reset_n            (reset_n),
-    .decimation         (settings.decimation),
     .half_bit_dumps     (settings.half_bit_dumps),
     .proportional_shift (settings.proportional_shift),
     .integral_shift     (settings.integral_shift),
@@ -219,6 +220,7 @@ module demodulator
     .lock_loss_dumps    (settings.lock_loss_dumps),
     .lock_level         (settings.lock_level),
     .dump               (dump),
+    .dump_shift         (dump_shift),
     .valid_2            (valid_2),
     .active_2           (active_2),
     .seed_2             (seed_2),

@@ -32,7 +32,7 @@ module fft_address_generator
 );
 
   localparam int STAGES     = 9;
-  localparam int POWER_LAST = 514;
+  localparam int POWER_LAST = 515;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -138,7 +138,7 @@ module fft_address_generator
 
   assign active     = (state != IDLE);
   assign power_mode = (state == POWER);
-  assign power_done = power_mode & (bin == (BIN_BITS + 1)'(POWER_LAST)) & phase[0];
+  assign power_done = power_mode & (bin == (BIN_BITS + 1)'(POWER_LAST)) & ~phase[0];
 
   // Two slots after the last reads carry only the writes of the last two butterflies
   assign transform_done = (stage == 4'(STAGES)) & (butterfly == 8'd1);
@@ -173,12 +173,13 @@ module fft_address_generator
   // ---------------------------------------------------------------------------
   // Power RAM access
   // ---------------------------------------------------------------------------
-  // Bin k is read from the bank at count k, its average is read at k + 2,
-  // updated at k + 3 and written back in the second cycle of k + 3
-  assign power_read          = power_mode & ~phase[0] & (bin >= 10'd2) & (bin <= 10'd513);
+  // Bin k is read from the bank at count k, its average is read in the second
+  // cycle of k + 2, updated in the second cycle of k + 3 and written back at
+  // k + 4
+  assign power_read          = power_mode & phase[0] & (bin >= 10'd2) & (bin <= 10'd513);
   assign power_read_address  = BIN_BITS'(bin - 10'd2);
-  assign average_load        = power_mode & ~phase[0] & (bin >= 10'd3);
-  assign power_write         = power_mode & phase[0] & (bin >= 10'd3);
-  assign power_write_address = BIN_BITS'(bin - 10'd3);
+  assign average_load        = power_mode & phase[0] & (bin >= 10'd3) & (bin <= 10'd514);
+  assign power_write         = power_mode & ~phase[0] & (bin >= 10'd4);
+  assign power_write_address = BIN_BITS'(bin - 10'd4);
 
 endmodule

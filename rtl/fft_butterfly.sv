@@ -47,7 +47,8 @@ module fft_butterfly
   // products of butterfly i leave the multiplier in phases 1, 2, 3 and 0 of
   // the next slot, and its results are written in phases 2 and 3 of the slot
   // after that.
-  // The power pass takes two cycles a bin, with the bin arriving in phase 0.
+  // The power pass takes two cycles a bin, with the bin arriving in phase 0
+  // and its squares summed into product_imaginary in phase 1.
   logic load_first;
   logic load_second;
   logic load_partial;
@@ -59,7 +60,7 @@ module fft_butterfly
   assign load_second            = power_mode ? ~phase[0] : (phase == 2'd3);
   assign load_partial           = power_mode ? ~phase[0] : phase[0];
   assign load_product_real      = ~power_mode & (phase == 2'd2);
-  assign load_product_imaginary = ~power_mode & (phase == 2'd0);
+  assign load_product_imaginary = power_mode ? phase[0] : (phase == 2'd0);
   assign load_result            = ~power_mode & (phase == 2'd1);
 
   // ---------------------------------------------------------------------------
@@ -232,7 +233,7 @@ module fft_butterfly
   logic [PRODUCT_BITS:0] magnitude_squared;
 
   // Both products are squares here, so the sum is never negative
-  assign magnitude_squared = imaginary_sum;
+  assign magnitude_squared = product_imaginary;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

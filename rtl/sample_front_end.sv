@@ -102,6 +102,7 @@ module sample_front_end
   localparam logic signed [SAMPLE_BITS:0] SAMPLE_MAX = 13'sd2047;
   localparam logic signed [SAMPLE_BITS:0] SAMPLE_MIN = -13'sd2048;
 
+  // The state update is split over two cycles to keep the shift off the subtract
   always_comb begin
     for (int rail = 0; rail < RAILS; rail++) begin
       dc_removed[rail] = (SAMPLE_BITS + 1)'(input_sample[rail]) - (SAMPLE_BITS + 1)'($signed(dc_state[rail][DC_BITS-1:12]));
@@ -124,9 +125,9 @@ module sample_front_end
 
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
     if (!reset_n) begin
-      sample_valid <= 1'b0;
-      sample_i     <= '0;
-      sample_q     <= '0;
+      sample_valid     <= 1'b0;
+      sample_i         <= '0;
+      sample_q         <= '0;
       sample_index     <= '0;
       dc_error_held[0] <= '0;
       dc_error_held[1] <= '0;

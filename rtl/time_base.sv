@@ -41,14 +41,29 @@ module time_base
   // ---------------------------------------------------------------------------
   // Count in 1/230.4 MHz units
   // ---------------------------------------------------------------------------
-  logic [FRACTION_BITS:0] step;
-  logic [FRACTION_BITS:0] sum;
-  logic                   carry;
-  logic                   past_half;
+  logic                     mode_red;
+  logic [1:0]               step;
+  logic [FRACTION_BITS-1:0] sum;
+  logic [FRACTION_BITS+1:0] reduced;
+  logic                     carry;
+  logic                     past_half;
 
-  assign step      = core_mode_red ? (FRACTION_BITS + 1)'(STEP_RED) : (FRACTION_BITS + 1)'(STEP_PRI);
-  assign sum       = {1'b0, fraction} + step;
-  assign carry     = sum >= (FRACTION_BITS + 1)'(FRACTION_WRAP);
+  // The mode comes from the clock control across the die, so it is held
+  // locally before it reaches the adder.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      mode_red <= 1'b0;
+    end else begin
+      mode_red <= core_mode_red;
+    end
+  end
+
+  // Add and wrap are formed side by side and the sign of the wrapped sum
+  // picks one, to keep a compare out of series with the adder.
+  assign step      = mode_red ? 2'(STEP_RED) : 2'(STEP_PRI);
+  assign sum       = fraction + FRACTION_BITS'(step);
+  assign reduced   = {2'b00, fraction} + (FRACTION_BITS + 2)'(step) - (FRACTION_BITS + 2)'(FRACTION_WRAP);
+  assign carry     = ~reduced[FRACTION_BITS+1];
   assign past_half = fraction >= FRACTION_BITS'(FRACTION_HALF);
 
   // The edge restarts the fraction and counts a second only past the half,
@@ -65,10 +80,10 @@ module time_base
         seconds <= seconds + 1'b1;
       end
     end else if (carry) begin
-      fraction <= FRACTION_BITS'(sum - (FRACTION_BITS + 1)'(FRACTION_WRAP));
+      fraction <= reduced[FRACTION_BITS-1:0];
       seconds  <= seconds + 1'b1;
     end else begin
-      fraction <= sum[FRACTION_BITS-1:0];
+      fraction <= sum;
     end
   end
 

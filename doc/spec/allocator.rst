@@ -42,27 +42,34 @@ after reset.
 
 A channel is free when it is neither active nor waiting for its guard entry.
 
-The guard table has 16 entries of a frequency word and an 8-bit frame count.
-An entry with a count of zero is empty. Entries are written in ring order,
-each to the slot after the previous write, whatever that slot holds. When more
-than 16 releases fall within the guard time the oldest entries are therefore
-lost. The depth covers the releases expected in 32 frames (64 ms in PRI),
-which is far less than a burst of 440 ms. A lost guard can let the decaying
-power of an ended burst seed one channel, which the sync timeout then
-releases.
+The guard table has 16 entries, each holding the top 11 bits of a released
+frequency (F in section 2) and an 8-bit frame count. An entry with a count of
+zero is empty. Entries are written in ring order, each to the slot after the
+previous write, whatever that slot holds. When more than 16 releases fall
+within the guard time, the oldest entries are therefore lost. Each channel
+releases once a burst, and a burst lasts at least 440 ms, so 16 entries cover
+the reset guard time of 32 frames (64 ms in PRI) unless many bursts end
+together. A lost guard can let the decaying power of an ended burst seed one
+channel, which the sync timeout then releases.
 
 2 Matching
 ----------
 
-A frequency f matches a candidate word c when their circular distance is
-within the tolerance:
+Candidates are compared in quarter-bin units (512 NCO units), which is finer
+than the bin to which a candidate is known. Each value is reduced to 11 bits:
 
-* d = ((f - c) mod 2^20), taken as signed 20 bits
-* match when abs(d) <= ``tolerance``
+* F = f >>> 9, the top 11 bits of the channel or guard frequency f
+* C = 4 x ``candidate_bin``, the candidate's word c = ``candidate_bin`` x 2^11
+  in the same units
+* T = ``tolerance`` >> 9, so bits 8:0 of the tolerance are ignored
 
-A tolerance of 2^19 or more matches every frequency. The candidate word is
-``candidate_bin`` (signed, 9 bits) shifted left by 11, so bin k gives the NCO
-word of k/512 cycle a sample. The reset tolerance of 0x01000 is two bins.
+F matches C when their circular distance is within T:
+
+* d = ((F - C) mod 2^11), taken as signed 11 bits
+* match when abs(d) <= T
+
+A tolerance of 2^19 or more (T of 1,024 or more) matches every frequency. The
+reset tolerance of 0x01000 is two bins (T = 8).
 
 A candidate is blocked when it matches any of the following:
 
@@ -88,22 +95,28 @@ cycles after a candidate is taken in cycle P.
    * - P
      - candidate taken
    * - P+1
-     - match window (c - tolerance, c + tolerance) formed
+     - match window formed from C and T
    * - P+2
      - window compared with every channel and guard entry as they stand in
-       this cycle
+       this cycle, and the results combined into one blocked flag
    * - P+3
      - decision, table written at the end of the cycle
    * - P+4
      - ``candidate_ready`` high again
 
-The decision in cycle P+3 seeds the lowest free channel when the candidate is
-not blocked, ``demod_enable`` is 1 and a channel is free. The seeded channel
-gets active = 1, seed_pending = 1 and frequency = c, and ``seed_count`` rises
-by one. Otherwise the candidate is dropped. The free set is taken in cycle
-P+3, and the tolerance in cycle P+1. Candidates one cycle apart in the FIFO are
-therefore decided at least four cycles apart, and the second is compared with
-a table that already holds the first.
+The decision seeds the lowest free channel when the candidate is not blocked,
+``demod_enable`` is 1 and a channel is free. The seeded channel gets active =
+1, seed_pending = 1 and frequency = c, and ``seed_count`` rises by one.
+Otherwise the candidate is dropped. The free set is taken in the decision
+cycle, and the tolerance in cycle P+1. Candidates one cycle apart in the FIFO
+are therefore decided at least four cycles apart, and the second is compared
+with a table that already holds the first.
+
+Seeds and write-backs share one write path into the frequency table. A
+decision that falls in a cycle with ``writeback_valid`` high waits one cycle,
+and the compare is repeated against the table of the waiting cycle. The
+demodulator writes back at most once in four cycles, so a decision waits at
+most one cycle.
 
 4 Demodulator interface
 -----------------------
@@ -199,8 +212,9 @@ free.
 
    * - Requests in one cycle
      - Outcome
-   * - seed decided for channel c, write-back of c
-     - c was free, so the write-back is ignored and c holds the seed word
+   * - decision due, write-back of any channel
+     - the decision waits one cycle, and a write-back of a channel that the
+       seed then takes is ignored because that channel was free
    * - seed decided, release of channel c by the demodulator or the record
        builder
      - c is not free until its guard entry is written, so this seed never
@@ -242,7 +256,8 @@ The status outputs are listed in the table.
    * - ``seed_count``
      - seeds, 16 bits, wrapping
    * - ``switch_release_count``
-     - channels released by mode switches, 16 bits, wrapping
+     - channels released by mode switches, 16 bits, wrapping, two cycles
+       after the switch
 
 A channel released by a switch whose in-flight pass then raises
 ``release_valid`` is counted both here and in the demodulator's own release
@@ -252,3 +267,33 @@ by the switch.
 The channel table and guard frequencies are clocked through one clock gate
 each, opened only in the cycles that write them. The gates take ``scan_en``
 as their test enable.
+
+8 Size
+------
+
+The compare array is most of the unit. Mapped to the slow-corner library
+without placement, a window compare of 11 bits takes 72 cells against 141 at
+20 bits, which is why the compare works in quarter-bins. The unit grows by
+about 134 cells a channel over a fixed part of about 2,680 cells, most of it
+the guard table at about 115 cells an entry. The counts are estimates from
+that mapping, and are given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CHANNELS
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - 32
+     - 6,974
+     - 1,229
+     - 120,072
+   * - 48
+     - 9,129
+     - 1,629
+     - 159,370
+   * - 64
+     - 11,271
+     - 2,031
+     - 199,036

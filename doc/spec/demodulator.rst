@@ -6,7 +6,7 @@ active channel once per input sample with one time-shared pipeline. A channel
 is a residual-carrier phase-locked receiver for one first-generation beacon
 burst. Its NCO mixes the sample to baseband, an integrate-and-dump decimator
 reduces the rate, and a second-order carrier loop on the quadrature arm steers
-the NCO. The unmodulated carrier keeps the in-phase arm positive, so the data
+the NCO. The residual carrier keeps the in-phase arm positive, so the data
 (+/-1.1 rad biphase-L) appears with its own sign in the quadrature arm. A
 half-bit integrator with a transition tracking loop recovers the bit timing,
 a pattern match on half-bit decisions finds frame sync, and the message bits
@@ -21,13 +21,13 @@ the new value from every write-back (``writeback_frequency``).
 1 Conventions
 -------------
 
-Signed quantities are two's complement. ``x >>> k`` is an arithmetic shift
-(floor), and ``sat14`` clamps to -8192..8191. The phase modulation is taken
-as follows: a bit 1 is sent as +1.1 rad in its first half and -1.1 rad in its
-second half, and a bit 0 the reverse. A half-bit is called positive when its
-quadrature sum is zero or more. Bits are numbered from 1 as in the beacon
-format, so bits 1 to 15 are the bit-sync ones, bits 16 to 24 the frame-sync
-word and bit 25 the format flag (1 for a long message).
+Signed quantities are two's complement, ``x >>> k`` is an arithmetic shift
+(floor), and sat14 clamps a sum to -8192 to 8191. A bit 1 is sent as
++1.1 rad in its first half and -1.1 rad in its second half, and a bit 0 the
+reverse. A half-bit is called positive when its quadrature sum is zero or
+more. Bits are numbered from 1 as in the beacon format, so bits 1 to 15 are
+the bit-sync ones, bits 16 to 24 the frame-sync word and bit 25 the format
+flag (1 for a long message).
 
 2 Ports
 -------
@@ -46,7 +46,7 @@ ones whose timing this unit defines.
      - one sample, captured in the cycle of the strobe
    * - ``issue_channel``
      - out
-     - channel looked up in the allocator, one per issue
+     - channel looked up in the allocator
    * - ``issue_active``, ``issue_seed_pending``, ``issue_frequency``
      - in
      - allocator lookup, valid the cycle after ``issue_channel``
@@ -76,8 +76,10 @@ ones whose timing this unit defines.
      - releases by cause, 16 bits, wrapping
 
 Every event output is a one-cycle pulse. ``mode_switch`` restarts the dump
-counter (section 4.3). Channels are released at a switch by the allocator, and
-the engine raises no event of its own for it.
+counter (section 4.2). Channels are released at a switch by the allocator, and
+the engine raises no event of its own for it. The pipeline registers sit
+behind one clock gate that is open during a sweep, with ``scan_en`` as its
+test enable.
 
 3 Schedule
 ----------
@@ -92,10 +94,11 @@ means that ``issue_channel`` and the read of both state RAMs are presented
 in that cycle. Its state is written back in cycle T + 7, so reads fall in
 cycles 1 modulo 4, writes in cycles 0 modulo 4, and at most two channels are
 in flight. A sample strobe that arrives before the previous sweep has ended
-is ignored.
+is ignored, so samples must be at least 4 x CHANNELS + 9 cycles apart.
 
-The sweep length and the last write are given below for both channel counts.
-``sweep_cycles`` reports the measured value, which is 4 x CHANNELS + 4.
+The sweep figures for both channel counts are given below. ``sweep_cycles``
+reports the measured cycle of the last state write, which is
+4 x CHANNELS + 4.
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +107,19 @@ The sweep length and the last write are given below for both channel counts.
      - Last issue
      - Last state write (``sweep_cycles``)
      - Last message access
-     - Budget (RED)
+     - Sweep ends
+     - Cycles a sample (RED)
    * - 48
      - 189
      - 196
      - 199
+     - 200
      - 400
    * - 64
      - 253
      - 260
      - 263
+     - 264
      - 400
 
 3.2 Pipeline
@@ -130,7 +136,7 @@ the work done in each cycle after the issue of a channel in cycle T.
    * - T
      - ``issue_channel`` and state read presented
    * - T+1
-     - RAM access and allocator lookup, both captured in flops at the end
+     - RAM access and allocator lookup, both captured in flip-flops
    * - T+2
      - seed or RAM state selected, sine and cosine looked up
    * - T+3
@@ -138,12 +144,12 @@ the work done in each cycle after the issue of a channel in cycle T.
    * - T+4
      - mixer sums rounded and added into the dump accumulators
    * - T+5
-     - at a dump: loop update, lock count, half-bit and transition sums
+     - at a dump, loop corrections, lock count, half-bit and transition sums
    * - T+6
-     - timing step, half-bit decision, frame-sync match, bit decision,
-       timeout and release, start time
+     - phase and frequency update, timing step, half-bit decision, frame-sync
+       match, bit decision, timeout and release
    * - T+7
-     - state write, ``writeback_valid``, ``seed_done_valid``,
+     - state write, ``writeback_valid``, ``seed_done_valid`` and
        ``release_valid``
    * - T+7 to T+10
      - message RAM window of the channel (section 3.3)
@@ -154,8 +160,8 @@ the work done in each cycle after the issue of a channel in cycle T.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The message RAM is used in a window of four cycles per channel, from T + 7 to
-T + 10. Windows of successive channels do not overlap. Words are addressed as
-4c + w. The table gives the use of each cycle of the window.
+T + 10, and windows of successive channels do not overlap. Word w of channel
+c is at address 4c + w. The table gives the use of each cycle of the window.
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +173,23 @@ T + 10. Windows of successive channels do not overlap. Words are addressed as
      - read word 3
      - write word 1 (all zero)
    * - T+8
-     - masked write of the bit into word 0 or word 1
-     - write word 2 (start time)
+     - write the bit into word 0 or word 1 with a one-bit mask
+     - free
    * - T+9
      - free
-     - free
+     - write word 2 (start time)
    * - T+10
      - write word 3 (sums updated)
      - write word 3 (all zero)
 
-The record builder is granted every cycle in which the engine makes no message
-access, so during a sweep it waits at most three cycles and outside a sweep it
-is granted at once. ``message_grant`` is high for one cycle while
-``message_request`` is high. The RAM reads ``message_address`` at the end of
-that cycle, and ``message_read_valid`` is high with ``message_read_data`` in
-the second cycle after the grant cycle. The builder must not make
-``message_request`` depend on ``message_grant`` in the same cycle.
+The record builder is granted in every cycle in which the engine makes no
+message access. During a sweep it waits at most three cycles, and outside a
+sweep it is granted at once. ``message_grant`` is high for one cycle while
+``message_request`` is high, and the RAM reads ``message_address`` at the end
+of that cycle. ``message_read_valid`` is high with ``message_read_data`` in
+the second cycle after the grant cycle. The grant depends on
+``message_request`` in the same cycle, so the builder must not make the
+request depend on the grant.
 
 4 Signal path
 -------------
@@ -193,8 +200,8 @@ the second cycle after the grant cycle. The builder must not make
 The phase is 20 bits in units of 2^-20 cycle. The sine table holds a quarter
 wave of 64 entries, T[k] = round(127 sin(2 pi (k + 0.5) / 256)), addressed by
 phase bits 17:12 (a) with the quadrant in bits 19:18. The half-entry offset
-makes the table symmetric, so no entry is zero and no rounding bias remains.
-The table gives sine and cosine by quadrant.
+makes the four quadrants fold exactly, and no entry is zero. Sine and cosine
+are taken by quadrant as given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +230,19 @@ The mixer turns the sample back by the NCO phase and rounds to 9 bits:
 The result is at most 180 in magnitude. A carrier of 256 LSB per rail gives
 y of about 15.9.
 
-4.2 Phase and frequency update
+4.2 Decimator
+~~~~~~~~~~~~~
+
+One dump counter serves all channels. It counts samples from 0 to D - 1,
+where D is ``settings.decimation`` (1 to 31) taken at each sample strobe, and
+the sample at D - 1 completes a dump in every channel. The counter restarts at reset and at
+``mode_switch``. Each channel adds y_i and y_q into 14-bit accumulators a_i
+and a_q, which cannot overflow (31 x 180 < 8192) and are cleared after the
+dump. The quadrature dump value is d_q = a_q >>> s, with s = floor(log2 D),
+so that it stays near the mean per-sample value for any D. A seeded channel
+starts from zero accumulators, so its first dump may be short.
+
+4.3 Phase and frequency update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every pass advances the phase by the frequency word f read at issue. At a dump
@@ -235,40 +254,29 @@ to f:
 * f = f + R(e, ki) at a dump (modulo 2^20)
 
 kp is ``proportional_shift`` and ki is ``integral_shift``. R rounds half away
-from zero, R(e, 0) = e and R(e, k) = (e + 2^(k-1) - [e < 0]) >>> k. Floor
-shifting would bias f by about 6 Hz at ki = 14, because the integrator then
-balances a mean error that the proportional path turns into a frequency
-offset. ``writeback_frequency`` is the new f.
-
-4.3 Decimator
-~~~~~~~~~~~~~
-
-One dump counter serves all channels. It counts samples from 0 to D - 1,
-where D is ``settings.decimation`` (1 to 31), and the sample at D - 1
-completes a dump for every channel. It restarts at reset and at
-``mode_switch``. Each channel adds y_i and y_q into 14-bit accumulators
-(31 x 180 cannot overflow), which are cleared after the dump. The dump values
-are d_i = a_i >>> s and d_q = a_q >>> s, with s = floor(log2 D), so that they
-stay near the mean per-sample value for any D. A seeded channel starts from
-zero accumulators, so its first dump may be short.
+from zero, with R(e, 0) = e and R(e, k) = (e + 2^(k-1) - [e < 0]) >>> k.
+Floor shifting is avoided because it would bias f by about 6 Hz at ki = 14.
+The integrator would then balance a mean error, and the proportional path
+turns that error into a frequency offset. ``writeback_frequency`` is the new
+f.
 
 4.4 Loop gains
 ~~~~~~~~~~~~~~
 
 With carrier amplitude A per rail, d_q is about (127/2048) A sin(theta) for
-a phase error theta, during the unmodulated carrier, and cos(1.1) = 0.45 of
+a phase error theta during the unmodulated carrier, and cos(1.1) = 0.45 of
 that during data. The loop gains per dump are then:
 
 * proportional, G_p = (127/2048) A x 2^(12-kp) x 2 pi / 2^20
 * integral, G_i = G_p x 2^(kp-ki) x D
 
 At the reset values (kp = 4, ki = 14, D = 16, A = 256) this is G_p = 0.024
-and G_i = 3.8e-4, a natural frequency of 50 Hz and damping of 0.62 at 16,000
-dumps a second in PRI. The loop acquires an offset of up to 250 Hz from the
-seed within the 160 ms carrier at C/N0 = 45 dB-Hz. The gains scale with A,
-and G_i with D, so a testbench that shortens the bit period through
-``decimation`` and ``half_bit_dumps`` should raise ki by log2 of the factor
-by which it lowers D to keep the same damping.
+and G_i = 3.8e-4, a natural frequency of 50 Hz and a damping of 0.62 at
+16,000 dumps a second in PRI. The loop acquires an offset of up to 250 Hz
+from the seed within the 160 ms carrier at C/N0 = 45 dB-Hz. The gains scale
+with A, and G_i also with D. A testbench that shortens the bit period through
+``decimation`` and ``half_bit_dumps`` keeps the same gains per dump by
+lowering ki by log2 of the factor by which it lowers D (ki = 12 at D = 4).
 
 The reset values of ``LOOP_GAIN`` are therefore a proportional shift of 4 and
 an integral shift of 14.
@@ -279,37 +287,41 @@ an integral shift of 14.
 5.1 Half-bits
 ~~~~~~~~~~~~~
 
-The half-bit counter n counts dumps from 0 to H - 1, where H is
-``settings.half_bit_dumps`` (at least 4). A half-bit ends at the dump with
-n = H - 1. The half sum h adds d_q over the half-bit with sat14 and gives the
-half-bit decision (positive when h is zero or more).
+The dump count n runs from 0 to H - 1, where H is ``settings.half_bit_dumps``
+(at least 4). A half-bit ends at the dump with n = H - 1. The half sum h adds
+d_q over the half-bit with sat14 and gives the half-bit decision. The
+half-bit count b counts the half-bits that have ended, from the seed until
+frame sync and again from frame sync on.
 
 5.2 Transition tracking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A transition sum m adds d_q with sat14 over a window of H dumps centred on the
-half-bit boundary. It is evaluated and cleared at the dump with
-n = H/2 - 1 (H/2 rounded down). When the sign of the previous half-bit
-differs from the sign of the partial half sum h at that dump, there is a
-transition, and the step is taken by the sign of m:
+A transition sum m adds d_q with sat14 over a window of H dumps centred on
+every second half-bit boundary. The window opens at the dump n = floor(H/2)
+of a half-bit with b even and closes before the same dump of the next
+half-bit. At the end of that next half-bit (b odd), both half-bit decisions
+are known. When they differ and m is not zero, the boundary is moved by one
+dump:
 
-* m of the same sign as the previous half-bit: the boundary is early, so n is
-  held for one dump and the half-bit is one dump longer. The slip flag is set
-  and suppresses the evaluation at the repeated count.
-* m of the opposite sign: the boundary is late, so n skips one value and the
-  half-bit is one dump shorter.
-* m zero or no transition: no step.
+* m with the sign of the earlier half-bit: the boundary is early. n is set to
+  H - 1 and the slip flag is set, so the next dump is a skipped end that is
+  discarded, and the boundary moves one dump later.
+* m with the sign of the later half-bit: the boundary is late. The next
+  half-bit starts at n = 1, so it is one dump shorter.
 
-One step is 1/H of a half-bit, 5% at the reset values. The loop follows a bit
-rate error of 1% and pulls in from any start during the 15 bit-sync ones.
+m is then cleared. One step is 1/H of a half-bit, 5% at the reset values,
+and one step every two half-bits follows a bit rate error of 1%. Before the
+preamble m holds only noise, so the timing wanders, and the 15 bit-sync ones
+pull it in. After frame sync the window is centred on the mid-bit boundary,
+where biphase-L always has a transition.
 
 5.3 Frame sync
 ~~~~~~~~~~~~~~
 
-Before frame sync the last 20 half-bit decisions are shifted into the history
-field, the newest in bit 0 and a positive half-bit as 1. Frame sync is found
-when the history equals the half-bits of a bit-sync one followed by a
-frame-sync word. The patterns are given in the table.
+Before frame sync every half-bit decision is shifted into the history field,
+the newest in bit 0 and a positive half-bit as 1. Frame sync is found when
+the history equals the half-bits of a bit-sync one followed by a frame-sync
+word, as given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -325,29 +337,28 @@ frame-sync word. The patterns are given in the table.
      - 0x9A655
 
 The match also fixes the bit boundary, so no other parity decision is made.
-Random half-bits match with a probability of 2^-19 per half-bit.
+Random half-bits match with a probability of 2^-19 per half-bit. At frame
+sync b and m are cleared.
 
 5.4 Bit decision
 ~~~~~~~~~~~~~~~~
 
-After frame sync the half-bit count restarts at 0 and counts half-bits. At
-odd counts the half sum is kept as the first half h1. At even counts 2k the
-bit 24 + k is decided from the second half sum h2: it is 1 when h1 - h2 is
-zero or more. Bit 25 sets the long flag. The burst ends with bit 112 (count
-176) for a short message and with bit 144 (count 240) for a long one.
+After frame sync the half sum at odd b is kept as the first half h1. At even
+b = 2k, bit 24 + k is decided from the second half sum h2. It is 1 when
+h1 - h2 is zero or more. Bit 25 sets the long flag. The burst ends with bit
+112 (b = 176) for a short message and with bit 144 (b = 240) for a long one.
 
-5.5 Lock and release
-~~~~~~~~~~~~~~~~~~~~
+5.5 Release
+~~~~~~~~~~~
 
 A channel is released without a record, with ``release_valid``, in two cases:
 
-* Sync loss: frame sync is not found by the half-bit at which the count since
-  the seed reaches ``sync_timeout``. Counted in ``sync_loss_count``.
-* Lock loss: after frame sync, a lock count rises by one at every dump whose
-  in-phase accumulator a_i (before the shift) is below ``lock_level``, and
-  falls by one, not below zero, at every other dump. The channel is released
-  when the count reaches ``lock_loss_dumps`` (at least 1). Counted in
-  ``lock_loss_count``.
+* Sync loss. Frame sync is not found by the half-bit at which b reaches
+  ``sync_timeout``. Counted in ``sync_loss_count``.
+* Lock loss. After frame sync, a lock count rises by one at every dump whose
+  in-phase accumulator a_i is below ``lock_level`` and falls by one, not below
+  zero, at every other dump. The channel is released when the count reaches
+  ``lock_loss_dumps`` (at least 1). Counted in ``lock_loss_count``.
 
 The lock count is an up and down count, not a run of consecutive dumps,
 because a single dump is too noisy at the specified level. Locked on a
@@ -363,8 +374,8 @@ burst end.
 
 After the last bit the done flag is set and ``pending_valid`` follows the last
 message write (cycle T + 11). A channel with the done flag set is read at every
-issue and left alone: no write, no event. The allocator keeps it active and
-record-pending until the record builder releases it.
+issue and left alone, with no write and no event. The allocator keeps it
+active and record-pending until the record builder releases it.
 
 5.7 Seeded and idle channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,29 +404,28 @@ are zero in the initial state.
      - NCO phase for this sample, 2^-20 cycle
    * - 33:20
      - in-phase accumulator
-     - signed, 14 bits
+     - a_i, signed
    * - 47:34
      - quadrature accumulator
-     - signed, 14 bits
+     - a_q, signed
    * - 55:48
      - dump count
-     - n, 0 to H - 1
+     - n
    * - 63:56
      - lock count
      - 0 to 255
    * - 77:64
      - half sum
-     - h, signed, 14 bits
+     - h, signed
    * - 91:78
      - transition sum
-     - m, signed, 14 bits
+     - m, signed
    * - 111:92
      - history
-     - before frame sync, 20 half-bit decisions; after it, h1 in 13:0 of
-       the field and the last half-bit decision in bit 14
+     - 20 half-bit decisions before frame sync, h1 in the low 14 bits after
    * - 123:112
      - half-bit count
-     - half-bits since the seed, or since frame sync
+     - b
    * - 124
      - synced
      - frame sync found
@@ -424,7 +434,7 @@ are zero in the initial state.
      - bit 25 was 1
    * - 126
      - slip
-     - dump count held at the last evaluation
+     - the next half-bit end is skipped
    * - 127
      - done
      - burst ended, channel idle
@@ -478,14 +488,15 @@ The layout is given in the table.
      - 27:0
      - power sum, unsigned
 
-The start time is the time at the frame-sync pass less ``start_offset``. When
-the fraction goes negative, 230,400,000 is added and one second is borrowed.
-``start_offset`` must be less than one second.
+The start time is ``time_seconds`` and ``time_fraction`` in cycle T + 7 of the
+frame-sync pass, less ``start_offset``. When the fraction goes negative,
+230,400,000 is added and one second is borrowed, so ``start_offset`` must be
+less than one second.
 
 Every message bit from bit 25 on adds one to the count, the frequency word
 read at issue of its pass to the frequency sum, and its power to the power
-sum. The power of a bit is p = floor(b^2 / 16), with
-b = min(255, floor(abs(h1 - h2) / 4)), so it never exceeds 4064. The record
+sum. The power of a bit is p = floor(v^2 / 16), with
+v = min(255, floor(abs(h1 - h2) / 4)), so it never exceeds 4064. The record
 builder forms the mean frequency word and the mean power by dividing each sum
 by the count. At the reset settings a carrier of 256 LSB per rail gives a mean
 power of about 1,250.
@@ -493,20 +504,20 @@ power of about 1,250.
 8 Verification figures
 ----------------------
 
-The figures below are the ones a test needs.
+The figures that a test needs are collected in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - State write after read
+   * - State write after its read
      - 7 cycles
    * - Issue interval
      - 4 cycles
    * - ``sweep_cycles``
      - 4 x CHANNELS + 4 (196 at 48 channels)
-   * - ``message_read_valid`` after grant
+   * - ``message_read_valid`` after the grant cycle
      - 2 cycles
    * - Longest grant wait during a sweep
      - 3 cycles

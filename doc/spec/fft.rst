@@ -73,9 +73,9 @@ in the cycle in which ``window_valid`` is high. After a restart or enable,
 collection starts with the first sample of index 0, and samples before it are
 ignored. The write of index 511 completes the frame. If the previous frame is
 no longer being processed, the two banks then swap roles and the transform
-starts in the next cycle. If it is still being processed (this can only
-happen when the search has waited on a full FIFO for a whole frame), the new
-frame is dropped and the next frame is collected into the same bank.
+starts in the next cycle. Otherwise the new frame is dropped and the next
+frame is collected into the same bank. This can only happen when the search
+has waited on a full FIFO for most of a frame.
 
 A sample write and the transform never use the same bank, so the single
 ports need no arbitration.
@@ -185,7 +185,7 @@ with S = 11. The averaged power in the power RAM is then updated as
 except in the first frame processed after a restart (section 8), which
 writes ``avg = p``. The power pass uses the butterfly multiplier for the two
 squares and takes two cycles a bin, one for the power RAM read and one for
-its write. It lasts 1,030 cycles.
+its write. It lasts 1,031 cycles.
 
 The shift S = 11 places the default threshold (0x0200) between the carrier
 and the noise floor for a beacon at the input level given in the following
@@ -195,8 +195,8 @@ Hann window of the front end and ``DC_SHIFT`` = 10.
 ======================================================= ============== ==========
 Input (12-bit samples, 256 ksps)                        Averaged power Threshold
 ======================================================= ============== ==========
-Carrier of 256 LSB per rail, centred on a bin           2,040          512
-Carrier of 256 LSB per rail, half-way between bins      1,471          512
+Carrier of 256 LSB per rail alone, centred on a bin     2,040          512
+Carrier of 256 LSB per rail alone, between two bins     1,471          512
 White noise at C/N0 = 45 dB-Hz for that carrier, mean   48             512
 White noise at C/N0 = 45 dB-Hz, highest of 512 bins     127            512
 ======================================================= ============== ==========
@@ -215,8 +215,9 @@ Bin k is a candidate when
    avg[k] >= threshold  and  avg[k] > avg[k-1]  and  avg[k] >= avg[k+1]
 
 with indices taken modulo 512. The unequal comparisons break a tie between
-two equal neighbouring bins in favour of the lower one, so that a carrier
-half-way between two bins still gives exactly one candidate. Candidates are
+two equal neighbouring bins in favour of the lower one, so that such a pair
+gives one candidate and not none. A carrier near the middle of two bins is
+reported at whichever of them is higher in that frame. Candidates are
 pushed in bin order as ``candidate_bin`` = k as a signed 9-bit number (bins
 256 to 511 are -256 to -1) and ``candidate_power`` = avg[k]. The search
 takes three cycles for each of its 514 reads. When the FIFO is full it waits
@@ -263,9 +264,9 @@ The timing of one frame, counted from the cycle in which the sample of index
 Step                Cycles             Length
 =================== ================== =========
 Transform           1 to 9,224         9,224
-Power pass          9,225 to 10,254    1,030
-Search              10,255 to 11,796   1,542
-``frame_done``      11,797             1
+Power pass          9,225 to 10,255    1,031
+Search              10,256 to 11,797   1,542
+``frame_done``      11,798             1
 =================== ================== =========
 
 Each cycle that the search waits on a full FIFO delays ``frame_done`` by one
@@ -278,10 +279,10 @@ cycles in RED).
 A ``table_request`` with ``table_twiddle`` = 1 is carried out on the twiddle
 RAM in the next cycle, at address ``table_address``. A read returns the
 twiddle on ``twiddle_read_data`` from the third cycle after the request, and
-the value is held until the next twiddle read. The register file accepts
-table requests only while the detector is disabled. If one meets a
-transform, the table access takes the RAM and that frame's bins are
-undefined.
+the value is held until the next twiddle read, including those of a
+transform. The register file accepts table requests only while the detector
+is disabled. If one meets a transform, the table access takes the RAM and
+that frame's bins are undefined.
 
 11 Reset
 ========

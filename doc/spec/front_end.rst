@@ -42,7 +42,7 @@ Port                 Dir   Bits   Description
 ``sample_valid``     out   1      DC-free sample strobe, one cycle
 ``sample_i/q``       out   12     DC-free sample, held until the next sample
 ``window_valid``     out   1      Windowed sample strobe, one cycle
-``window_i/q``       out   16     Windowed sample, valid with ``window_valid``
+``window_i/q``       out   16     Windowed sample, held until the next sample
 ``window_index``     out   9      Frame index n of the windowed sample
 ==================== ===== ====== ==================================================
 
@@ -105,16 +105,16 @@ cycle in which ``smp_valid`` is high.
 Event                        Cycle Notes
 ============================ ===== =================================================
 Input captured               0     ``smp_i``, ``smp_q`` and the index are registered
-Window RAM read, DC error    1     Address from the index
+Window RAM read              1     Address from the index, DC difference formed
 ``sample_valid`` high        2     ``sample_i/q`` held until the next sample
-Coefficient captured, DC     2     RAM output registered, DC state updated
+Coefficient captured         2     DC state updated
 Multiply I                   3     Registered operands and product
 Multiply Q                   4     Same multiplier
 ``window_valid`` high        5     ``window_i/q`` and ``window_index`` held
 ============================ ===== =================================================
 
-Samples must be at least three cycles apart (in service they are 450 cycles
-apart in PRI and 400 in RED). The pipeline registers sit behind a clock gate
+Samples must be at least three cycles apart. In service they are 450 cycles
+apart in PRI and 400 in RED. The pipeline registers sit behind a clock gate
 that is open from ``smp_valid`` until ``window_valid`` has fallen.
 
 6 Table Access

@@ -13,8 +13,9 @@ words and then releases the channel.
 -----------
 
 Time is held as seconds (32 bits) and a fraction (28 bits) counted in units of
-1/230.4 MHz. Each ``core_clk`` cycle adds 2 in PRI and 3 in RED
-(``core_mode_red``), which is exact at both clock rates. The rules for one
+1/230.4 MHz. Each ``core_clk`` cycle adds 2 in PRI and 3 in RED, which is
+exact at both clock rates. The step follows ``core_mode_red`` of the cycle
+before, because the mode is held in a flop beside the adder. The rules for one
 cycle are applied in this order:
 
 #. On a synchronised rising edge of ``pps``, the fraction becomes 0 (the step
@@ -71,7 +72,8 @@ is set. It then works through these steps:
 The allocator clears the channel's ``record_pending`` bit at the end of the
 release cycle, and the builder is idle again one cycle later, so it never
 takes the same channel twice. Outside a sweep and with ``store_write_ready``
-high a record takes 33 cycles from the idle cycle to the release pulse.
+high, the release pulse comes 32 cycles after the cycle in which the channel
+is taken.
 
 2.2 Message RAM reads
 ~~~~~~~~~~~~~~~~~~~~~

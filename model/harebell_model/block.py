@@ -226,7 +226,7 @@ class Harebell:
             strobe = self.next_strobe
             self.next_strobe = strobe + period
             if position in frames:
-                self.frame_complete(strobe + 4, *frames[position])
+                self.frame_complete(strobe + 5, *frames[position])
 
             # Sweep
             dump = demod.next_sample(decimation)
