@@ -154,9 +154,9 @@ Address  Name                     Access Reset     Fields
 0x02C    ``DC_SHIFT``             RW     10        [3:0] high-pass shift
 0x030    ``TIMING_PRI``           RW     see field  [4:0] samples per dump (16), [15:8] dumps per half-bit (20)
 0x034    ``TIMING_RED``           RW     see field  [4:0] samples per dump (16), [15:8] dumps per half-bit (15)
-0x038    ``LOOP_GAIN``            RW     see field  [3:0] proportional shift (4), [11:8] integral shift (14)
+0x038    ``LOOP_GAIN``            RW     see field  [3:0] proportional shift (3), [11:8] integral shift (14)
 0x03C    ``SYNC_TIMEOUT``         RW     288       [11:0] half-bits from seed to frame sync before release
-0x040    ``LOCK``                 RW     see field  [7:0] lock-loss dumps (64), [31:16] lock level (0x0040)
+0x040    ``LOCK``                 RW     see field  [7:0] lock-loss dumps (64), [31:16] lock level (0x0020)
 0x044    ``START_OFFSET``         RW     50688000  [27:0] burst start to frame-sync decision, 1/230.4 MHz units
 0x050    ``TIME_SECONDS``         RO     0         [31:0] seconds, a read latches the fraction
 0x054    ``TIME_FRACTION``        RO     0         [27:0] fraction latched by the last ``TIME_SECONDS`` read

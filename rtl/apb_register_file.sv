@@ -331,11 +331,11 @@ module apb_register_file
       timing_pri_dumps            <= 8'd20;
       timing_red_samples          <= 5'd16;
       timing_red_dumps            <= 8'd15;
-      proportional_shift <= 4'd4;
+      proportional_shift <= 4'd3;
       integral_shift     <= 4'd14;
       sync_timeout       <= 12'd288;
       lock_loss_dumps    <= 8'd64;
-      lock_level         <= 16'h0040;
+      lock_level         <= 16'h0020;
       start_offset       <= 28'd50_688_000;
     end else if (register_write) begin
       case (byte_address)

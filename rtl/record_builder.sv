@@ -81,10 +81,10 @@ module record_builder
     end
   end
 
-  assign last_word_received = message_read_valid & (receive_word == 2'd3);
-  assign divider_busy       = frequency_busy | power_busy;
-  assign message_address    = {channel, request_word};
-  assign store_write_last   = write_word == 2'd3;
+  assign last_word_received     = message_read_valid & (receive_word == 2'd3);
+  assign divider_busy           = frequency_busy | power_busy;
+  assign message_address        = {channel, request_word};
+  assign store_write_last       = write_word == 2'd3;
   assign record_release_channel = channel;
 
   always_ff @(posedge clock or negedge reset_n) begin

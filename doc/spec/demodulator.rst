@@ -270,15 +270,18 @@ that during data. The loop gains per dump are then:
 * proportional, G_p = (127/2048) A x 2^(12-kp) x 2 pi / 2^20
 * integral, G_i = G_p x 2^(kp-ki) x D
 
-At the reset values (kp = 4, ki = 14, D = 16, A = 256) this is G_p = 0.024
-and G_i = 3.8e-4, a natural frequency of 50 Hz and a damping of 0.62 at
-16,000 dumps a second in PRI. The loop acquires an offset of up to 250 Hz
-from the seed within the 160 ms carrier at C/N0 = 45 dB-Hz. The gains scale
-with A, and G_i also with D. A testbench that shortens the bit period through
-``decimation`` and ``half_bit_dumps`` keeps the same gains per dump by
-lowering ki by log2 of the factor by which it lowers D (ki = 12 at D = 4).
+At the reset values (kp = 3, ki = 14, D = 16, A = 256) this is G_p = 0.049
+and G_i = 3.8e-4, a natural frequency of 50 Hz and a damping of 1.25 at
+16,000 dumps a second in PRI. The damping is high on purpose. It falls with
+the square root of A, so a burst 5 dB under the specified level still has a
+damping of about 0.9. The loop acquires an offset of up to half an FFT bin from the seed within the 160 ms
+carrier at C/N0 = 45 dB-Hz, which is 250 Hz in PRI and 187.5 Hz in RED. The
+gains scale with A, and G_i also with D. A testbench that shortens the bit
+period through ``decimation`` and ``half_bit_dumps`` keeps the same gains per
+dump by lowering ki by log2 of the factor by which it lowers D (ki = 12 at
+D = 4).
 
-The reset values of ``LOOP_GAIN`` are therefore a proportional shift of 4 and
+The reset values of ``LOOP_GAIN`` are therefore a proportional shift of 3 and
 an integral shift of 14.
 
 5 Bit timing and decisions
@@ -363,11 +366,15 @@ A channel is released without a record, with ``release_valid``, in two cases:
 The lock count is an up and down count, not a run of consecutive dumps,
 because a single dump is too noisy at the specified level. Locked on a
 carrier of 256 LSB per rail during data, a_i averages 115 with a deviation of
-128 at D = 16, against 0 when unlocked, so the count falls when locked and
-rises by about 0.35 a dump when not. Lock is not judged before frame sync,
-because the loop may still be pulling in, and the sync timeout covers that
-time. A release in the same pass as a bit decision cancels the bit and the
-burst end.
+128 at D = 16, against 0 when unlocked. With a lock level of 32 the count
+falls by about 0.5 a dump when locked and rises by about 0.2 a dump when not,
+so a channel whose carrier has gone is released after about 20 ms at the
+reset values, and a burst 5 dB under the specified level (a_i about 65) still
+holds its lock. The reset value of
+``lock_level`` is therefore 0x0020, and ``lock_loss_dumps`` stays at 64. Lock
+is not judged before frame sync, because the loop may still be pulling in,
+and the sync timeout covers that time. A release in the same pass as a bit
+decision cancels the bit and the burst end.
 
 5.6 Burst end
 ~~~~~~~~~~~~~

@@ -473,7 +473,7 @@ read-only fields come straight from the unit that owns them.
    * - 0x038
      - ``LOOP_GAIN``
      - RW
-     - [3:0] proportional shift (4), [11:8] integral shift (14)
+     - [3:0] proportional shift (3), [11:8] integral shift (14)
    * - 0x03C
      - ``SYNC_TIMEOUT``
      - RW
@@ -481,7 +481,7 @@ read-only fields come straight from the unit that owns them.
    * - 0x040
      - ``LOCK``
      - RW
-     - [7:0] lock-loss dumps (64), [31:16] lock level (0x0040)
+     - [7:0] lock-loss dumps (64), [31:16] lock level (0x0020)
    * - 0x044
      - ``START_OFFSET``
      - RW
