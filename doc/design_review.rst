@@ -136,7 +136,9 @@ chosen one, and otherwise by the case it must contain.
      - The first synthesis sets ``CHANNELS``. If the count is off with
        ``CHANNELS`` at a bound, the planned size is corrected and no
        function is cut or added.
-     - first synthesis, cell count by unit in runs/
+     - first synthesis, cell count by unit in runs/ (run 001: 36,674 cells
+       at 32 channels, so ``CHANNELS`` is 32 and the planned size is
+       corrected)
    * - R11
      - South macro row. ``u_bank0_ram``, ``u_bank1_ram`` and
        ``u_record_ram`` in one row need 1,698 um of a 1,750 um die, which

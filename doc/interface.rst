@@ -162,7 +162,7 @@ Address  Name                     Access Reset     Fields
 0x054    ``TIME_FRACTION``        RO     0         [27:0] fraction latched by the last ``TIME_SECONDS`` read
 0x058    ``PPS_FRACTION``         RO     0         [27:0] fraction replaced at the last ``pps`` edge
 0x060    ``SWEEP_CYCLES``         RO     0         [15:0] cycles from the last sample strobe to the last write-back
-0x064    ``CHANNELS``             RO     48        [7:0] value of ``CHANNELS``
+0x064    ``CHANNELS``             RO     32        [7:0] value of ``CHANNELS``
 0x070    ``CANDIDATE_COUNT``      RO     0         [15:0] candidates pushed by the detector
 0x074    ``SEED_COUNT``           RO     0         [15:0] channels seeded
 0x078    ``SWITCH_RELEASE_COUNT`` RO     0         [15:0] channels released by a mode switch
@@ -179,7 +179,7 @@ The reset values given as "see field" are in the fields column, in
 parentheses or as the value. ``MODE`` is reset only while ``rst_n`` and ``presetn`` are both
 asserted. ``IRQ_PENDING`` bit 0 follows the store and cannot be cleared. A write of 1
 clears bit 1 or bit 2, and an event in the same cycle wins.
-``CHANNELS`` reads the value set after the first synthesis, 48 as planned.
+``CHANNELS`` reads the value set after the first synthesis, 32.
 The window and twiddle tables are RAM and have no reset value. The values
 used by the testbench and the model are printed by ``tools/tables.py`` and
 given in the specification, Sample front end, section 4, and FFT detector,

@@ -39,26 +39,27 @@ block up and reads its status over APB3 on ``pclk``.
 =========
 
 The units are listed in the following table with their instances and
-modules. The cell counts are the plan's first estimate at 48 channels and
-will be replaced by the first synthesis.
+modules. The cell counts are mapped cells without buffers from the first
+synthesis at 32 channels (run 001 in runs/), beside the plan's first estimate
+at 48 channels.
 
-===================================== =================== ================== ============
-Unit                                  Instance            Module             Cells (est.)
-===================================== =================== ================== ============
-Sample front end                      ``u_front_end``     sample_front_end          2,500
-FFT detector                          ``u_fft``           fft_detector              8,000
-Channel allocator                     ``u_alloc``         channel_allocator         7,000
-Demodulator engine                    ``u_demod``         demodulator               9,000
-Timestamp and record                  ``u_record``        record_builder            2,000
-Record store, FIFO and downlink       ``u_store``         record_store              1,500
-APB register file                     ``u_apb``           apb_registers             2,500
-Clock control and resets              ``u_clock``,        clock_control,              100
+===================================== =================== ================== ============ ============
+Unit                                  Instance            Module             Cells (001)  Plan (48)
+===================================== =================== ================== ============ ============
+Sample front end                      ``u_front_end``     sample_front_end          3,422        2,500
+FFT detector                          ``u_fft``           fft_detector              7,043        8,000
+Channel allocator                     ``u_alloc``         channel_allocator        11,415        7,000
+Demodulator engine                    ``u_demod``         demodulator               9,058        9,000
+Timestamp and record                  ``u_record``        record_builder            1,587        2,000
+Record store, FIFO and downlink       ``u_store``         record_store              2,018        1,500
+APB register file                     ``u_apb``           apb_registers             2,005        2,500
+Clock control and resets              ``u_clock``,        clock_control,              116          100
                                       ``u_reset``         reset_control
-===================================== =================== ================== ============
+===================================== =================== ================== ============ ============
 
-The estimates add up to 32,600 cells against the planned 31,000. The
-allocator is the only unit whose size follows CHANNELS, at about 120 cells a
-channel.
+The allocator is the only unit whose size follows CHANNELS. In the flow's
+delay-oriented mapping it costs about 258 cells a channel, not the 120 that
+the plan assumed.
 
 1.3 Memories
 ============
@@ -89,12 +90,14 @@ The nine macros take 0.627 mm2, computed from these sizes.
 2 Capacity
 ==========
 
-The sizing parameter is ``CHANNELS`` in ``harebell_pkg``, planned at 48 and
-allowed from 32 to 64. It sets the size of the allocator's table and compare
-array and the range of channel numbers used in the state and message RAMs.
-The first synthesis sets it to bring the block nearest 31,000 cells. If the
-count is still off with ``CHANNELS`` at a bound, the planned size is
-corrected here, and no function is cut or logic added to reach it.
+The sizing parameter is ``CHANNELS`` in ``harebell_pkg``, allowed from 32 to
+64. It sets the size of the allocator's table and compare array and the range
+of channel numbers used in the state and message RAMs. The first synthesis
+was to set it nearest 31,000 cells. The block came to 40,836 cells at 48
+channels and 36,674 at 32 (run 001), so ``CHANNELS`` is 32, the lower bound,
+and the planned size of the block is corrected to about 36,700 logic cells.
+No function was cut and no logic added to reach it. The capacity is 32
+simultaneous bursts in both modes.
 
 Every channel must be updated once per sample, so a sweep of all channels
 must end before the next sample strobe. A sweep takes CHANNELS x II cycles

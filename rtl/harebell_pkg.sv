@@ -7,7 +7,7 @@ package harebell_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int CHANNELS           = 48;
+  localparam int CHANNELS           = 32;
   localparam int CHANNEL_BITS       = 6;
   localparam int SAMPLE_BITS        = 12;
   localparam int WINDOW_BITS        = 16;

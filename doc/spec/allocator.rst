@@ -264,9 +264,9 @@ A channel released by a switch whose in-flight pass then raises
 counters. One restored by a late ``pending_valid`` stays counted as released
 by the switch.
 
-The channel table and guard frequencies are clocked through one clock gate
-each, opened only in the cycles that write them. The gates take ``scan_en``
-as their test enable.
+Each channel's frequency word and each guard entry's word have a clock gate
+of their own, opened only in the cycles that write them. The gates take
+``scan_en`` as their test enable.
 
 8 Size
 ------
