@@ -187,7 +187,9 @@ section 4.1.
 
 ``SWEEP_CYCLES`` gives the sweep in ``core_clk`` cycles and must not exceed
 400. The frequency fields are NCO words of 2^-20 cycle a sample, which is
-0.244 Hz in PRI and 0.183 Hz in RED.
+0.244 Hz in PRI and 0.183 Hz in RED. The allocator compares frequencies in
+steps of 512 NCO units (a quarter bin), so bits 8:0 of ``TOLERANCE`` are
+ignored.
 
 ================
 4 Mode Switch

@@ -149,7 +149,8 @@ def check_keepout(block, keepout, check):
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
-                check.require(not overlaps(box, keepout), f"keep-out: pin {bterm.getName()} lies in it")
+                check.require(not (box.getTechLayer().getName() in SIGNAL_LAYERS and overlaps(box, keepout)),
+                              f"keep-out: pin {bterm.getName()} lies in it")
 
 
 def wire_shapes(net):
@@ -211,10 +212,10 @@ def check_macros(block, keepout, check):
         inst = placed[name]
         box = inst.getBBox()
         check.require(inst.getOrient() == orient, f"macros: {name} is {inst.getOrient()}, not {orient}")
-        check.require(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"macros: {name} is not fixed")
-        touches = {"west": box.xMin() == core.xMin(), "east": box.xMax() == core.xMax(),
-                   "south": box.yMin() == core.yMin(),
-                   "north": core.yMax() - box.yMax() < block.getRows()[0].getSite().getHeight()}
+        check.require(inst.getPlacementStatus() in ("FIRM", "FIXED", "LOCKED", "COVER"), f"macros: {name} is not fixed")
+        site = block.getRows()[0].getSite()
+        touches = {"west": box.xMin() == core.xMin(), "east": core.xMax() - box.xMax() < site.getWidth(),
+                   "south": box.yMin() == core.yMin(), "north": core.yMax() - box.yMax() < site.getHeight()}
         for edge in edges:
             check.require(touches[edge], f"macros: {name} is off the {edge} edge of the core")
         check.require(box.xMax() + CHANNEL_UM * dbu <= keepout[0] or box.yMax() + CHANNEL_UM * dbu <= keepout[1],

@@ -7,10 +7,22 @@ from .fixed import wrap
 FREQUENCY_BITS = 20
 GUARD_ENTRIES  = 16
 SEED_SHIFT     = 11
+COMPARE_BITS   = 11
+COMPARE_SHIFT  = FREQUENCY_BITS - COMPARE_BITS
 
 
 def distance(frequency, word):
     return abs(wrap(frequency - word, FREQUENCY_BITS))
+
+
+def quarter_bins(frequency):
+    return wrap(frequency, FREQUENCY_BITS) >> COMPARE_SHIFT
+
+
+def matches(frequency, word, tolerance):
+    """Circular compare in quarter-bins, the fine bits of every value dropped."""
+    difference = wrap(quarter_bins(frequency) - quarter_bins(word), COMPARE_BITS)
+    return abs(difference) <= tolerance >> COMPARE_SHIFT
 
 
 def seed_word(candidate_bin):
@@ -64,10 +76,10 @@ class Allocator:
         for c in range(self.channels):
             if not (self.active[c] and not self.carried[c]) and not self.guard_wait[c]:
                 continue
-            if distance(self.frequency[c], word) <= tolerance:
+            if matches(self.frequency[c], word, tolerance):
                 return True
         for e in range(GUARD_ENTRIES):
-            if self.guard_count[e] and distance(self.guard_frequency[e], word) <= tolerance:
+            if self.guard_count[e] and matches(self.guard_frequency[e], word, tolerance):
                 return True
         return False
 

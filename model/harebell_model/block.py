@@ -78,9 +78,9 @@ WRITABLE = {
     DC_SHIFT:     (0x0000000F, 0x0000000A),
     TIMING_PRI:   (0x0000FF1F, 0x00001410),
     TIMING_RED:   (0x0000FF1F, 0x00000F10),
-    LOOP_GAIN:    (0x00000F0F, 0x00000E04),
+    LOOP_GAIN:    (0x00000F0F, 0x00000E03),
     SYNC_TIMEOUT: (0x00000FFF, 0x00000120),
-    LOCK:         (0xFFFF00FF, 0x00400040),
+    LOCK:         (0xFFFF00FF, 0x00200040),
     START_OFFSET: (0x0FFFFFFF, 50_688_000),
 }
 
@@ -128,6 +128,9 @@ class Harebell:
         self.latched_fraction = 0
         self.compare_stage = 0
         self.stages_busy_until = -1
+        self.waiting_blocked = None
+        self.writeback_cycle = -1
+        self.message_busy = set()
         self.records = []
         self.log = []
         self.apply_settings()
@@ -228,6 +231,9 @@ class Harebell:
             if position in frames:
                 self.frame_complete(strobe + 5, *frames[position])
 
+            if len(self.message_busy) > 1024:
+                self.message_busy = {c for c in self.message_busy if c >= self.processed}
+
             # Sweep
             dump = demod.next_sample(decimation)
             first_issue = strobe + 3
@@ -272,7 +278,10 @@ class Harebell:
             self.schedule(write, WRITEBACK, self.on_writeback, channel, result.frequency)
         if result.release is not None:
             self.schedule(write, RELEASE, self.on_release, channel, result.release)
+        if result.bit:
+            self.message_busy.update((write, write + 1, write + 3))
         if result.sync:
+            self.message_busy.update((write, write + 2, write + 3))
             self.log.append(("sync", cycle + CAPTURE_DELAY, channel))
         if result.pending:
             self.schedule(cycle + PENDING_DELAY, PENDING, self.on_pending, channel)
@@ -314,17 +323,30 @@ class Harebell:
         stage = self.compare_stage
         word = seed_word(candidate_bin)
         tolerance = self.allocator.tolerance
-        self.schedule(cycle + 2, COMPARE, self.on_compare, stage, word, tolerance)
+        self.schedule(cycle + 2, COMPARE, self.on_compare, stage, word, tolerance, True)
         self.schedule(cycle + 4, TAKE, self.on_take)
 
-    def on_compare(self, cycle, stage, word, tolerance):
+    def on_compare(self, cycle, stage, word, tolerance, first):
         if stage != self.compare_stage:
             return
         blocked = self.allocator.blocked(word, tolerance)
-        self.schedule(cycle + 1, DECIDE, self.on_decide, stage, word, blocked)
+        if first:
+            self.schedule(cycle + 1, DECIDE, self.on_decide, stage, word, blocked)
+
+            # Compared again in the decision cycle, for a decision that waits
+            self.schedule(cycle + 1, COMPARE, self.on_compare, stage, word, tolerance, False)
+        else:
+            self.waiting_blocked = blocked
 
     def on_decide(self, cycle, stage, word, blocked):
         if stage != self.compare_stage:
+            return
+
+        # A write-back takes the table's write path, so the decision waits a cycle
+        if cycle == self.writeback_cycle:
+            self.stages_busy_until = cycle + 2
+            self.schedule(cycle + 1, DECIDE, self.on_decide, stage, word, self.waiting_blocked)
+            self.schedule(cycle + 2, TAKE, self.on_take)
             return
         channel = self.allocator.decide(word, blocked, cycle)
         self.log.append(("seed" if channel is not None else "drop", cycle, channel, word))
@@ -337,6 +359,7 @@ class Harebell:
             self.schedule(cycle + 1, GUARD, self.on_guard)
 
     def on_writeback(self, cycle, channel, frequency):
+        self.writeback_cycle = cycle
         self.allocator.writeback(channel, frequency)
 
     def on_seed_done(self, cycle, channel):
@@ -364,9 +387,19 @@ class Harebell:
             return
         channel = waiting[0]
         self.builder_busy = True
-        words = self.demod.message[4 * channel:4 * channel + 4]
-        record = build_record(words, channel, self.record_count)
-        self.schedule(cycle + RECORD_CYCLES, RECORD_RELEASE, self.on_record_release, channel, record)
+        self.schedule(cycle + 1, BUILDER, self.on_message_request, channel, 0)
+
+    def on_message_request(self, cycle, channel, word):
+        """The builder's read of one word, granted when the engine leaves the RAM free."""
+        if cycle in self.message_busy:
+            self.schedule(cycle + 1, BUILDER, self.on_message_request, channel, word)
+        elif word < 3:
+            self.schedule(cycle + 1, BUILDER, self.on_message_request, channel, word + 1)
+        else:
+            words = self.demod.message[4 * channel:4 * channel + 4]
+            record = build_record(words, channel, self.record_count)
+            self.schedule(cycle + RECORD_CYCLES - 4, RECORD_RELEASE, self.on_record_release,
+                          channel, record)
 
     def on_record_release(self, cycle, channel, record):
         self.records.append(record)

@@ -17,7 +17,7 @@ SHORT_LAST_COUNT  = 176
 LONG_LAST_COUNT   = 240
 ISSUE_INTERVAL    = 4
 WRITE_DELAY       = 7
-CAPTURE_DELAY     = 6
+CAPTURE_DELAY     = 7
 PENDING_DELAY     = 11
 
 SINE = sine_table()
@@ -116,11 +116,11 @@ class Demodulator:
         self.channels = channels
         self.states = [ChannelState() for _ in range(channels)]
         self.message = [0] * 256
-        self.proportional_shift = 4
+        self.proportional_shift = 3
         self.integral_shift = 14
         self.sync_timeout = 288
         self.lock_loss_dumps = 64
-        self.lock_level = 0x0040
+        self.lock_level = 0x0020
         self.start_offset = 50_688_000
         self.reset()
 
@@ -195,8 +195,7 @@ class Demodulator:
 
         if dump:
             decimation, half_bit_dumps = timing
-            shift = dump_shift(decimation)
-            dump_q = accumulator_q >> shift
+            dump_q = accumulator_q >> dump_shift(decimation)
             in_phase = wrap(accumulator_i, 14)
             state.accumulator_i = 0
             state.accumulator_q = 0
@@ -206,7 +205,7 @@ class Demodulator:
             correction = round_shift(error, self.proportional_shift)
             result.frequency = wrap(frequency + round_shift(error, self.integral_shift), 20)
 
-            # Lock count
+            # Lock count, judged only after frame sync
             release = None
             if state.synced:
                 if in_phase < self.lock_level:
@@ -217,66 +216,76 @@ class Demodulator:
                     release = "lock"
 
             # Half-bit and transition sums
-            half_sum = saturate(state.half_sum + dump_q, 14)
-            transition_sum = saturate(state.transition_sum + dump_q, 14)
-            previous = (state.history >> 14) & 1 if state.synced else state.history & 1
             count = state.dump_count
-            next_count = count + 1
-            # The sum restarts at every visit of this count, also the one a slip suppresses
-            if count == half_bit_dumps // 2 - 1:
-                if state.slip:
-                    state.slip = False
-                elif ((half_sum >= 0) != previous) and transition_sum != 0:
-                    if (transition_sum > 0) == previous:
-                        next_count = count
-                        state.slip = True
-                    else:
-                        next_count = count + 2
-                transition_sum = 0
+            odd = state.half_count & 1
+            middle = half_bit_dumps >> 1
+            half_sum = saturate(state.half_sum + dump_q, 14)
+            transition_sum = state.transition_sum
+            if not state.slip and ((count < middle) if odd else (count >= middle)):
+                transition_sum = saturate(transition_sum + dump_q, 14)
 
-            # Half-bit decision
-            if count >= half_bit_dumps - 1:
-                next_count = 0
+            if count < half_bit_dumps - 1:
+                state.dump_count = (count + 1) & 0xFF
+            elif state.slip:
+                # Skipped end, discarded
+                state.dump_count = 0
+                state.slip = False
+                half_sum = 0
+            else:
                 positive = int(half_sum >= 0)
+                state.dump_count = 0
+
+                # Timing step at the end of the second half-bit of the window
+                if odd:
+                    if state.synced:
+                        previous = 1 - ((state.history >> 13) & 1)
+                    else:
+                        previous = state.history & 1
+                    if positive != previous and transition_sum != 0:
+                        if int(transition_sum > 0) == previous:
+                            state.dump_count = half_bit_dumps - 1
+                            state.slip = True
+                        else:
+                            state.dump_count = 1
+                    transition_sum = 0
+
+                # Half-bit decision
                 state.half_count = (state.half_count + 1) & 0xFFF
                 if not state.synced:
                     state.history = ((state.history << 1) | positive) & HISTORY_MASK
                     if state.history in (NORMAL_HISTORY, SELF_TEST_HISTORY):
-                        self_test = state.history == SELF_TEST_HISTORY
                         state.synced = True
                         state.half_count = 0
-
-                        # Bit 14 must hold the last decision, not the pattern bit left there
-                        state.history = positive << 14
-                        if release is None:
-                            result.sync = True
-                            time, red = clock(issue + CAPTURE_DELAY)
-                            self.frame_sync_words(channel, time, self_test, red)
+                        transition_sum = 0
+                        result.sync = True
+                        time, red = clock(issue + CAPTURE_DELAY)
+                        self.frame_sync_words(channel, time,
+                                              state.history == SELF_TEST_HISTORY, red)
                     elif state.half_count >= self.sync_timeout:
                         release = "sync"
                 elif state.half_count & 1:
-                    state.history = (positive << 14) | (half_sum & 0x3FFF)
+                    state.history = half_sum & 0x3FFF
                 else:
                     first_half = wrap(state.history & 0x3FFF, 14)
-                    bit = int(first_half - half_sum >= 0)
-                    state.history = (state.history & 0x3FFF) | (positive << 14)
+                    difference = first_half - half_sum
+                    bit = int(difference >= 0)
+                    number = 24 + (state.half_count >> 1)
+                    if number == 25:
+                        state.long_message = bool(bit)
+                    last = LONG_LAST_COUNT if state.long_message else SHORT_LAST_COUNT
+                    state.done = state.half_count == last
+
+                    # A release in this pass cancels the bit and the burst end
                     if release is None:
-                        number = 24 + state.half_count // 2
-                        magnitude = min(255, abs(first_half - half_sum) // 4)
+                        magnitude = min(255, abs(difference) >> 2)
                         self.write_bit(channel, number, bit)
-                        self.add_sums(channel, frequency, magnitude * magnitude // 16)
+                        self.add_sums(channel, frequency, magnitude * magnitude >> 4)
                         result.bit = (number, bit)
-                        if number == 25:
-                            state.long_message = bool(bit)
-                        last = LONG_LAST_COUNT if state.long_message else SHORT_LAST_COUNT
-                        if state.half_count == last:
-                            state.done = True
-                            result.pending = True
+                        result.pending = state.done
                 half_sum = 0
 
             state.half_sum = half_sum
             state.transition_sum = transition_sum
-            state.dump_count = next_count
             if release is not None:
                 result.release = release
                 if release == "sync":

@@ -6,7 +6,7 @@ from dataclasses import dataclass
 
 from .fixed import wrap
 
-RECORD_CYCLES  = 33
+RECORD_CYCLES  = 32
 STORE_RECORDS  = 128
 
 
