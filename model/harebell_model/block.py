@@ -92,7 +92,7 @@ class Harebell:
     in the last cycle before the next sample strobe.
     """
 
-    def __init__(self, channels=48, red=False, power_ram=None):
+    def __init__(self, channels=32, red=False, power_ram=None):
         self.channel_count = channels
         self.front_end = FrontEnd()
         self.fft = FftDetector(power_ram)

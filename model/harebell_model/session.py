@@ -7,7 +7,7 @@ from .block import CONTROL, Harebell
 from .tables import table_writes
 
 
-def prepared_model(red=False, channels=48, settings=None, control=3, power_ram=None):
+def prepared_model(red=False, channels=32, settings=None, control=3, power_ram=None):
     """Model with tables loaded, registers written and the units enabled."""
     model = Harebell(channels=channels, red=red, power_ram=power_ram)
     model.load_tables(table_writes())

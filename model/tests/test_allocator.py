@@ -3,8 +3,8 @@
 # =============================================================================
 
 from harebell_model.allocator import GUARD_ENTRIES, distance, seed_word
-from harebell_model.block import (CONTROL, PENDING, PUSH, RECORD_RELEASE, RELEASE, SWITCH,
-                                  WRITEBACK, Harebell)
+from harebell_model.block import (CONTROL, FRAME, PENDING, PUSH, RECORD_RELEASE, RELEASE,
+                                  SWITCH, WRITEBACK, Harebell)
 
 
 def model_with(channels=8):
@@ -93,12 +93,12 @@ def test_guard_ring_drops_oldest():
 
 
 def test_same_cycle_requests():
-    # Seed and write-back of the same free channel: the seed word stays
+    # Decision against a write-back of the free channel: it waits, and the seed word stays
     model = model_with()
     push(model, 100, 40)
     model.schedule(104, WRITEBACK, model.on_writeback, 0, 777)
     model.advance(200)
-    assert seeds(model)[0][0] == 104 and model.allocator.frequency[0] == 40 << 11
+    assert seeds(model)[0][0] == 105 and model.allocator.frequency[0] == 40 << 11
 
     # Seed and a late burst end restoring free channel 0: the seed takes channel 1
     model = model_with()
@@ -132,6 +132,42 @@ def test_same_cycle_requests():
     model.store.write = lambda record: True
     model.advance(60)
     assert not model.allocator.active[3] and model.allocator.guard_count == [0] * GUARD_ENTRIES
+
+
+def guard_expiring_at_decision(write_back):
+    model = model_with()
+    model.allocator.guard_frequency[0] = 40 << 11
+    model.allocator.guard_count[0] = 1
+    push(model, 100, 40)
+    model.schedule(103, FRAME, model.on_frame_done, model.fft.generation)
+    if write_back:
+        model.schedule(104, WRITEBACK, model.on_writeback, 5, 1234)
+    model.advance(200)
+    return seeds(model)
+
+
+def test_waiting_decision_compares_again():
+    """A guard expires after the first compare, and a write-back delays the decision."""
+    assert [(cycle, word) for cycle, _, word in guard_expiring_at_decision(True)] == [(105, 40 << 11)]
+    assert guard_expiring_at_decision(False) == []
+
+
+def test_quarter_bin_compare():
+    model = model_with()
+    model.allocator.active[3] = True
+    model.allocator.frequency[3] = (40 << 11) + 511
+    assert model.allocator.blocked(38 << 11, 0x01000)
+    assert model.allocator.blocked(42 << 11, 0x01000)
+    assert not model.allocator.blocked(37 << 11, 0x01000)
+
+    # Bits 8:0 of the tolerance are ignored
+    assert not model.allocator.blocked(37 << 11, 0x017FF)
+    assert model.allocator.blocked(37 << 11, 0x01800)
+
+    # Wraps from bin 255 to bin -256
+    model.allocator.frequency[3] = (1 << 19) - 1
+    assert model.allocator.blocked(seed_word(-256), 0x00200)
+    assert not model.allocator.blocked(seed_word(-255), 0x00200)
 
 
 def test_old_write_back_after_reseed():

@@ -102,10 +102,6 @@ def test_loop_pulls_in_within_carrier(sample_rate, timing, offset):
     assert abs(error) < 5.0, error
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Demodulator engine 4.4 states 250 Hz pull-in within the 160 ms carrier. In RED the "
-    "loop has 12,000 dumps a second, and +250 Hz is still 80 to 100 Hz off at 160 ms, "
-    "settling after about 300 ms."))
 def test_loop_pulls_in_250_hz_in_red():
     errors = [pull_in_error(*RED, offset) for offset in (250.0, -250.0)]
     assert max(abs(error) for error in errors) < 5.0, errors
@@ -126,11 +122,6 @@ def timing_run(sample_rate, timing, phase, density):
     return bits == message
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Demodulator engine 5.2 claims pull-in from any start during the bit-sync ones. "
-    "Without noise a start near half a half-bit is never corrected, because the partial "
-    "half sum at n = H/2 - 1 then carries the previous half-bit's sign, so no transition "
-    "is seen. PRI phase 0.3 loses frame sync and RED phase 0.5 decodes wrong bits."))
 def test_bit_timing_pulls_in_from_any_start():
     failures = []
     for sample_rate, timing in (PRI, RED):
@@ -143,6 +134,107 @@ def test_bit_timing_pulls_in_from_any_start():
 def test_bit_timing_at_specified_level():
     for sample_rate, timing in (PRI, RED):
         assert timing_run(sample_rate, timing, 0.5, noise_density())
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "Demodulator engine 4.3 and 5.2. Without noise the integrator does not move for a dump "
+    "value of -1 to 1 (R(4096, 14) is 0), so f can rest 32 NCO units (7.8 Hz) off while the "
+    "proportional path holds the phase. Seeded here at sample 6679, the channel meets the "
+    "preamble that far off, with its half-bit ends 0.4 half-bits late. After one step, every "
+    "half-bit of the bit-sync ones is decided negative, so no transition is seen, the timing "
+    "stays off and frame sync is lost. Seeded one sample earlier, f rests 8 units off and the "
+    "burst decodes."))
+def test_clean_burst_with_integrator_at_rest_off_frequency():
+    rng = np.random.default_rng(14)
+    burst = Burst(start=0.02182, frequency=12_000.0, phase=float(rng.uniform(0, 6.28)),
+                  message=message_bits(True, rng))
+    scenario = Scenario(sample_rate=256_000, duration=0.6, bursts=[burst], density=0.0)
+    i_samples, q_samples = scenario_samples(scenario)
+    y_i, y_q, _, _, _ = FrontEnd().process_block(i_samples, q_samples)
+    first = 6679
+    demod = Demodulator(1)
+    demod.dump_counter = first % 16
+    events, _ = run_channel(y_i[first:], y_q[first:], 24 << 11, PRI[1], demod=demod)
+    assert [result.bit[1] for _, result in events if result.bit] == burst.message
+
+
+def end_of_half_bit(demod, dump_q, half_bit_dumps=6, clock=None, issue=0):
+    """One dump pass whose quadrature dump value is dump_q, on a zero sample."""
+    state = demod.states[0]
+    state.accumulator_q = dump_q
+    return demod.run_pass(0, 0, 0, 0, True, (1, half_bit_dumps), clock, issue)
+
+
+def timing_state(demod, half_count, transition_sum, half_sum=-100, history=1, synced=False):
+    state = demod.states[0]
+    state.clear()
+    state.dump_count = 5
+    state.half_count = half_count
+    state.transition_sum = transition_sum
+    state.half_sum = half_sum
+    state.history = history
+    state.synced = synced
+    return state
+
+
+def test_timing_step_at_second_half_bit():
+    """One timing step at the end of every odd half-bit (Demodulator engine, 5.2)."""
+    demod = Demodulator(1)
+
+    # Transition sum with the earlier sign: n to H - 1 and a skipped end follows
+    state = timing_state(demod, 1, 50)
+    end_of_half_bit(demod, 0)
+    assert (state.dump_count, state.slip, state.half_count, state.transition_sum) == (5, True, 2, 0)
+    assert state.history == 0b10
+    end_of_half_bit(demod, 7)
+    assert (state.dump_count, state.slip, state.half_count, state.half_sum) == (0, False, 2, 0)
+    assert state.transition_sum == 0
+
+    # Transition sum with the later sign: the next half-bit starts at n = 1
+    state = timing_state(demod, 1, -50)
+    end_of_half_bit(demod, 0)
+    assert (state.dump_count, state.slip) == (1, False)
+
+    # No transition, or an even half-bit: no step, and only the odd end clears m
+    state = timing_state(demod, 1, 50, half_sum=100)
+    end_of_half_bit(demod, 0)
+    assert (state.dump_count, state.transition_sum) == (0, 0)
+    state = timing_state(demod, 2, 50)
+    end_of_half_bit(demod, 3)
+    assert (state.dump_count, state.slip, state.transition_sum) == (0, False, 53)
+
+
+def test_history_after_frame_sync():
+    """After frame sync the history holds h1 alone, and its sign steers the step."""
+    demod = Demodulator(1)
+    state = timing_state(demod, 0, 0, half_sum=5, history=0x959AA, synced=True)
+    end_of_half_bit(demod, 0)
+    assert state.history == 5 and state.half_count == 1
+
+    # h1 negative and h2 positive: bit 25 is 0, and m of h1's sign is early
+    state = timing_state(demod, 1, -30, half_sum=100, history=-200 & 0x3FFF, synced=True)
+    result = end_of_half_bit(demod, 0)
+    assert result.bit == (25, 0) and not state.long_message
+    assert (state.dump_count, state.slip) == (5, True)
+    assert state.history == -200 & 0x3FFF
+
+
+def test_frame_sync_pass():
+    """The start time is taken in cycle T + 7, and the history keeps the pattern."""
+    demod = Demodulator(1)
+    demod.message[1:4] = [11, 22, 33]
+    asked = []
+
+    def clock(cycle):
+        asked.append(cycle)
+        return (9, 60_000_000), True
+
+    state = timing_state(demod, 6, 40, half_sum=-1, history=NORMAL_HISTORY >> 1)
+    result = end_of_half_bit(demod, 0, clock=clock, issue=1000)
+    assert result.sync and asked == [1007]
+    assert state.synced and state.history == NORMAL_HISTORY
+    assert (state.half_count, state.transition_sum, state.dump_count) == (0, 0, 0)
+    assert demod.message[1:4] == [0, (9 << 32) | ((60_000_000 - 50_688_000) << 4) | 1, 0]
 
 
 def test_seed_pass_ignores_old_state():

@@ -64,9 +64,16 @@ def test_downlink_beats(detection):
 
 
 @pytest.mark.xfail(strict=True, reason=(
-    "In RED at 45 dB-Hz with the carrier half-way between bins, the bit timing stays 5 dumps "
-    "early through the bit-sync ones, because the partial half sum at n = H/2 - 1 then shows "
-    "no transition. Frame sync is found early and the start time is 0.34 ms early."))
+    "Demodulator engine 7 gives a mean power of about 1,250 for a carrier of 256 LSB per rail, "
+    "which is what half-bit sums of the full +/-1.1 rad give (v = 142). At a proportional "
+    "shift of 3 the carrier loop follows "
+    "part of the +/-1.1 rad modulation within each half-bit, and the model gives about 690 in "
+    "PRI. In RED a half-bit is 15 dumps, not 20, and the model gives about 490."))
+def test_mean_power_at_specified_level(detection):
+    _, _, model = detection
+    assert abs(model.records[0].power - 1250) <= 0.15 * 1250, model.records[0].power
+
+
 def test_red_start_time_half_way_between_bins():
     rng = np.random.default_rng(1)
     burst = Burst(start=0.02, frequency=24.5 * 375.0, phase=1.0, message=message_bits(True, rng))

@@ -54,11 +54,6 @@ def test_decoding_with_3_db_margin_on_bin(sweep):
     assert sweep[(-3.0, 0.0)]["decoded"]
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "A detected burst is not always decoded. At -5 dB on a bin the in-phase dump during data "
-    "averages about 65, level with LOCK lock level 64, so the lock count walks to 64 and the "
-    "channel is released. At -3 dB half-way between bins the loop, whose gain scales with the "
-    "amplitude, is still about 170 Hz off when the modulation starts and never finds frame sync."))
 def test_every_detected_burst_decodes(sweep):
     missed = [point for point, result in sweep.items() if result["seeded"] and not result["decoded"]]
     assert missed == []

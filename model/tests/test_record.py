@@ -4,6 +4,7 @@
 
 import numpy as np
 
+from harebell_model.block import PENDING, Harebell
 from harebell_model.demodulator import Demodulator
 from harebell_model.record import (Record, RecordStore, build_record, mean_frequency,
                                    pack_record, unpack_record)
@@ -112,3 +113,17 @@ def test_store_full_and_downlink():
     assert all(last == (n % 8 == 7) for n, (_, last) in enumerate(beats))
     sequences = [unpack_record([d for d, _ in beats[8 * r:8 * r + 8]]).sequence for r in range(128)]
     assert sequences == list(range(128))
+
+
+def release_cycle(busy):
+    model = Harebell(channels=4)
+    model.message_busy.update(busy)
+    model.schedule(100, PENDING, model.on_pending, 2)
+    model.advance(300)
+    return [entry[1] for entry in model.log if entry[0] == "record"]
+
+
+def test_builder_timing():
+    """Release 32 cycles after the take, later when the engine holds the message RAM."""
+    assert release_cycle(()) == [133]
+    assert release_cycle((102, 103, 105)) == [136]

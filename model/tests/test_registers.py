@@ -11,7 +11,7 @@ from harebell_model.record import Record
 RESET_VALUES = {
     0x004: 0x00000000, 0x014: 0x00000000, 0x020: 0x00000200, 0x024: 0x00001000,
     0x028: 0x00000020, 0x02C: 0x0000000A, 0x030: 0x00001410, 0x034: 0x00000F10,
-    0x038: 0x00000E04, 0x03C: 0x00000120, 0x040: 0x00400040, 0x044: 50_688_000,
+    0x038: 0x00000E03, 0x03C: 0x00000120, 0x040: 0x00200040, 0x044: 50_688_000,
 }
 
 
@@ -23,10 +23,10 @@ def test_reset_values_and_identity():
     model = Harebell()
     assert reset_problems(model) == []
     assert model.apb_read(ID) == (0x4842_5331, False)
-    assert model.apb_read(CHANNELS) == (48, False)
+    assert model.apb_read(CHANNELS) == (32, False)
     assert model.apb_read(MODE) == (0b100, False)
     model.run([0], [0])
-    assert model.apb_read(SWEEP_CYCLES) == (196, False)
+    assert model.apb_read(SWEEP_CYCLES) == (132, False)
 
     # Bad input: one changed register must be seen
     model.apb_write(THRESHOLD, 0x300)

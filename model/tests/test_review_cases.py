@@ -104,9 +104,6 @@ def test_start_time_independent_of_level():
     assert start_time_problems(model, late) != []
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "At 1.2x threshold the in-phase dump during data averages about 63 against the lock "
-    "level of 64, so the weak channel is released for lost lock and gives no record."))
 def test_start_time_at_1_2x_threshold():
     model, bursts, _ = start_time_run(1.2)
     assert start_time_problems(model, bursts) == []
