@@ -246,12 +246,31 @@ def check_layers(block, values, check):
                     check.require(name in GRID_LAYERS, f"layers: {net.getName()} grid on {name}")
         for name, _ in wire_shapes(net):
             check.require(name in SIGNAL_LAYERS, f"layers: {net.getName()} routed on {name}")
+    check_wide_top_metal(block, check)
     for bterm in block.getBTerms():
         layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
         if bterm.getSigType() in ("POWER", "GROUND"):
             check.require(layers == {"TopMetal1"}, f"layers: supply pin {bterm.getName()} on {sorted(layers)}")
         else:
             check.require(layers <= set(SIGNAL_LAYERS), f"layers: pin {bterm.getName()} on {sorted(layers)}")
+
+
+def check_wide_top_metal(block, check):
+    """Top-metal lines over 5 um wide keep 5 um from lines that run beside them for over 50 um."""
+    dbu = block.getDbUnitsPerMicron()
+    boxes = [(net.getName(), box) for net in block.getNets() for swire in net.getSWires()
+             for box in swire.getWires() if not box.isVia() and box.getTechLayer().getName().startswith("TopMetal")]
+    for name, box in boxes:
+        if min(box.getDX(), box.getDY()) <= 5 * dbu:
+            continue
+        for other_name, other in boxes:
+            if other is box or other.getTechLayer() != box.getTechLayer():
+                continue
+            run_x = min(box.xMax(), other.xMax()) - max(box.xMin(), other.xMin())
+            run_y = min(box.yMax(), other.yMax()) - max(box.yMin(), other.yMin())
+            gap, run = (-run_x, run_y) if run_x < 0 else (-run_y, run_x)
+            check.require(not (0 < gap < 5 * dbu and run > 50 * dbu),
+                          f"layers: {name} {box.getTechLayer().getName()} line is {gap / dbu:.2f} um from {other_name}")
 
 
 # -----------------------------------------------------------------------------
@@ -271,20 +290,29 @@ def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
-def through_buffers(net, forward):
-    """The net reached from net through buffers, delay cells and inverter pairs."""
+def through_buffers(net):
+    """The net that drives net through buffers and delay cells."""
     while net is not None:
-        if forward:
-            step = [i for i in loads(net) if PASSING.match(i.getInst().getMaster().getName())]
-            if len(step) != 1 or len(loads(net)) != 1:
-                return net
-            net = step[0].getInst().getFirstOutput().getNet()
-        else:
-            source = driver(net)
-            if source is None or not PASSING.match(source.getInst().getMaster().getName()):
-                return net
-            net = source.getInst().findITerm("A").getNet()
+        source = driver(net)
+        if source is None or not PASSING.match(source.getInst().getMaster().getName()):
+            return net
+        net = source.getInst().findITerm("A").getNet()
     return net
+
+
+def chain_loads(net):
+    """Scan inputs, lockup latches and ports that net reaches through buffers and delay cells."""
+    found, waiting = [], [net]
+    while waiting:
+        net = waiting.pop()
+        found += net.getBTerms()
+        for iterm in loads(net):
+            master, pin = iterm.getInst().getMaster().getName(), iterm.getMTerm().getName()
+            if PASSING.match(master):
+                waiting.append(iterm.getInst().getFirstOutput().getNet())
+            elif pin == "SCD" or (pin == "D" and master.startswith("sg13g2_dllrq")):
+                found.append(iterm)
+    return found
 
 
 def clock_root(inst, pin):
@@ -306,11 +334,10 @@ def check_chains(block, values, unstitched, check):
     flops = [i for i in block.getInsts() if i.findITerm("SCD") and i.findITerm("SCE")
              and not re.match(r"sg13g2_s?lgcp_", i.getMaster().getName())]
     check.require(flops, "scan: the design has no scan flops")
-    scan_enable = through_buffers(block.findBTerm("scan_en").getNet(), True)
-    enables = {block.findBTerm("scan_en").getNet().getName()}
+    enable = block.findBTerm("scan_en").getNet().getName()
     for inst in flops:
         net = inst.findITerm("SCE").getNet()
-        check.require(net is not None and through_buffers(net, False).getName() in enables | {scan_enable.getName()},
+        check.require(net is not None and through_buffers(net).getName() == enable,
                       f"scan: {inst.getName()} SCE is not on scan_en")
     stitched = [i for i in flops if i.findITerm("SCD").getNet() is not None
                 and driver(i.findITerm("SCD").getNet()) is not None]
@@ -321,22 +348,23 @@ def check_chains(block, values, unstitched, check):
     count = int(values.get("SCAN_CHAINS", 8))
     seen, lengths = set(), []
     for chain in range(count):
-        port = block.findBTerm(f"scan_in[{chain}]")
-        net = through_buffers(port.getNet(), True)
-        length, previous, last = 0, None, None
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        length, previous, last, end = 0, None, None, []
         while True:
-            successors = [i for i in loads(net) if i.getMTerm().getName() in ("SCD", "D")]
-            step = next((i for i in successors if i.getMTerm().getName() == "SCD"), None)
-            latch = next((i for i in successors if i.getInst().getMaster().getName().startswith("sg13g2_dllrq")), None)
-            if latch is not None:
-                check.require(previous is not None and clock_root(latch.getInst(), "GATE_N") == clock_root(previous, "CLK"),
-                              f"scan: lockup {latch.getInst().getName()} is not on the launching tree")
-                net = through_buffers(latch.getInst().findITerm("Q").getNet(), True)
+            reached = chain_loads(net)
+            end = [item.getName() for item in reached if isinstance(item, odb.dbBTerm)]
+            inputs = [item for item in reached if not isinstance(item, odb.dbBTerm)]
+            if not check.require(len(inputs) <= 1, f"scan: chain {chain} forks after {length} registers"):
+                break
+            if not inputs:
+                break
+            inst = inputs[0].getInst()
+            if inst.getMaster().getName().startswith("sg13g2_dllrq"):
+                check.require(previous is not None and clock_root(inst, "GATE_N") == clock_root(previous, "CLK"),
+                              f"scan: lockup {inst.getName()} is not on the launching tree")
+                net = inst.findITerm("Q").getNet()
                 previous = None
                 continue
-            if step is None:
-                break
-            inst = step.getInst()
             if not check.require(inst.getName() not in seen, f"scan: {inst.getName()} is in two chains"):
                 break
             seen.add(inst.getName())
@@ -345,9 +373,8 @@ def check_chains(block, values, unstitched, check):
                               f"scan: chain {chain} crosses trees at {inst.getName()} without a lockup latch")
             previous = last = inst
             length += 1
-            net = through_buffers(inst.findITerm("Q").getNet(), True)
-        ends = [b.getName() for b in net.getBTerms()]
-        check.require(f"scan_out[{chain}]" in ends, f"scan: chain {chain} does not reach scan_out[{chain}]")
+            net = inst.findITerm("Q").getNet()
+        check.require(end == [f"scan_out[{chain}]"], f"scan: chain {chain} does not end at scan_out[{chain}]")
         check.require(last is not None and "first_stage" not in last.getName(),
                       f"scan: chain {chain} ends on a synchroniser's first stage")
         lengths.append(length)

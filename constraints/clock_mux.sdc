@@ -1,0 +1,35 @@
+# =============================================================================
+# clock_mux.sdc    core_clk at the glitch-free mux output
+# =============================================================================
+
+set pri_gate u_clock.u_pri_gate.u_cell
+set red_gate u_clock.u_red_gate.u_cell
+set combiner u_clock.u_combine.u_cell
+
+if {$reference eq "clk_pri"} {
+  set open_gate   $pri_gate
+  set closed_gate $red_gate
+} else {
+  set open_gate   $red_gate
+  set closed_gate $pri_gate
+}
+
+# Only the gate of the selected reference is enabled in this mode
+set_case_analysis 1 [get_pins $open_gate/GATE]
+set_case_analysis 0 [get_pins $closed_gate/GATE]
+
+# The gate cell's model does not carry a constant enable through to its
+# output, so the closed gate's output is held low as well
+set_case_analysis 0 [get_pins $closed_gate/GCLK]
+
+# The latency is traced through the gate and combining cells only, never
+# through the enable registers in front of the gates
+set core_period [get_property [get_clocks $reference] period]
+create_generated_clock -name core_clk -source [get_ports $reference] \
+  -master_clock $reference -divide_by 1 -combinational [get_pins $combiner/Y]
+
+# The reference ends at the mux output, where core_clk takes over
+set_sense -type clock -stop_propagation -clocks [get_clocks $reference] [get_pins $combiner/Y]
+
+set_clock_uncertainty -setup [expr {$reference eq "clk_pri" ? 0.26 : 0.39}] [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]

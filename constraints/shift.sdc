@@ -1,0 +1,42 @@
+# =============================================================================
+# shift.sdc    Scan shift, every tree on scan_clk
+# =============================================================================
+
+source constraints/common.sdc
+
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.20 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# The test muxes pass scan_clk to every tree and the flops shift
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# scan_mode shuts the RED gate, but the gate cell's model does not carry a
+# constant enable through to its output, so the output is held low here
+set_case_analysis 0 [get_pins u_clock.u_red_gate.u_cell/GCLK]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Ports at the tester
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set scan_reference scan_clk
+set scan_period    40.0
+source constraints/scan.sdc
+
+set functional_inputs  [get_ports {smp_i[*] smp_q[*] smp_valid pps apb_paddr[*] apb_psel apb_penable
+                                   apb_pwrite apb_pwdata[*] dl_ready}]
+set functional_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq dl_data[*] dl_valid dl_last}]
+
+set_input_delay  {*}$scan_clock -max $scan_budget $functional_inputs
+set_input_delay  {*}$scan_clock -min 0.0          $functional_inputs
+set_output_delay {*}$scan_clock -max $scan_budget $functional_outputs
+set_output_delay {*}$scan_clock -min 0.0          $functional_outputs

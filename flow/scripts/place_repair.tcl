@@ -1,0 +1,15 @@
+# =============================================================================
+# place_repair.tcl    Setup repair on the legal placement
+# =============================================================================
+
+# Long nets on the weakest buffers dominate the placed slack. They are sized
+# and rebuffered here, so that the clock tree starts from a placement that
+# nearly meets setup. Hold is left to the steps after the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
