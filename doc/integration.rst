@@ -81,7 +81,7 @@ Side      Ports                                     Clock            Budget
 West      ``smp_*``                                 selected ref.    3.5 ns PRI, 5.2 ns RED
 North     ``apb_*``                                 ``pclk``         11 ns in and out
 East      ``dl_*``                                  ``dl_clk``       24 ns in and out
-South     ``scan_en``, ``scan_in``, ``scan_out``    ``scan_clk``     16 ns in and out
+South     ``scan_en``, ``scan_in``, ``scan_out``    ``scan_clk``     12 ns in and out
 South     ``irq``                                   ``pclk``         11 ns out
 ========= ========================================= ================ ======================
 

@@ -44,16 +44,18 @@ East        ``dl_last``           out   1     ``dl_clk``     output 24 ns
 East        ``dl_ready``          in    1     ``dl_clk``     input 24 ns
 South       ``scan_clk``          in    1     clock          shift only
 South       ``scan_mode``         in    1     static         held at 0, or at 1 for the whole of a test
-South       ``scan_en``           in    1     ``scan_clk``   input 16 ns in shift
-South       ``scan_in``           in    8     ``scan_clk``   input 16 ns in shift
-South       ``scan_out``          out   8     ``scan_clk``   output 16 ns in shift
+South       ``scan_en``           in    1     ``scan_clk``   input 12 ns in shift
+South       ``scan_in``           in    8     ``scan_clk``   input 12 ns in shift
+South       ``scan_out``          out   8     ``scan_clk``   output 12 ns in shift
 South       ``pps``               in    1     asynchronous   high and low for at least 2 ``core_clk`` cycles
 South       ``irq``               out   1     ``pclk``       output 11 ns
 =========== ===================== ===== ===== ============== ================================================
 
 The samples are timed against ``core_clk``, which is the selected reference
-at the block's registers. The scan budgets are 40% of the ``scan_clk``
-period. ``irq`` comes from a ``pclk`` flop and is given the APB budget. The
+at the block's registers. The scan budgets are 30% of the period of the
+clock at the chain registers, which is 12 ns of ``scan_clk`` in shift (and
+2.6 ns in PRI and 3.9 ns in RED, where the chains are idle). In shift every
+other data port is given 12 ns of ``scan_clk`` as well. ``irq`` comes from a ``pclk`` flop and is given the APB budget. The
 reset ports and ``pps`` are synchronised inside the block, so only their
 lengths are specified.
 

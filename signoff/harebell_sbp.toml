@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/1_2_yosys.v"
-odb   = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/6_final.odb"
-gds   = "build/harebell_sbp/results/ihp-sg13g2/harebell_sbp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/harebell_sbp/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/harebell_sbp/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/harebell_sbp/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -26,6 +26,33 @@ sdc  = ["constraints/red.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# South and shift-mode port budgets, chosen in the specification
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["pri"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["red"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = ["irq"]
+modes     = ["pri", "red"]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "smp_*", "apb_*", "dl_*", "irq", "pps"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
 
 # -----------------------------------------------------------------------------
 # Kit SRAMs
