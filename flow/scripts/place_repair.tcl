@@ -10,6 +10,10 @@ repair_timing_helper -setup -skip_last_gasp
 
 detailed_placement
 check_placement -verbose
+
+# Cells added by the repair join the supply nets here; the grid's own
+# connection ran before they existed
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
