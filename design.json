@@ -88,13 +88,20 @@
   "bench": {
     "top": "harebell_sbp_tb",
     "files": [
+      "tb/harebell_tb_pkg.sv",
+      "tb/apb_master.sv",
+      "tb/beacon_source.sv",
+      "tb/downlink_receiver.sv",
       "tb/harebell_sbp_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=detect",
+      "+test=registers",
+      "+test=pps"
     ]
   },
   "spec": "doc/spec.rst",
