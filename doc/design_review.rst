@@ -175,8 +175,8 @@ specification was written. They are listed in the following table.
      - A seed-pending flag. The first pass after a seed starts from the
        seeded state and ignores the RAM, and the table ignores the
        write-backs of a seed-pending channel.
-     - bench case: a channel released and seeded again within one sweep,
-       checking the frequency and the record of the new burst
+     - model test ``test_seeded_channel_runs_from_seeded_state``; no
+       top-level bench run yet
    * - F2
      - Start time depends on level. The recorded burst start was the time
        of detection, which varies by milliseconds with the signal level and
@@ -184,8 +184,10 @@ specification was written. They are listed in the following table.
      - medium
      - The time is captured at the frame-sync decision, which lies at a
        fixed point of the burst, less ``START_OFFSET`` (220 ms at reset).
-     - ``+test=detect`` (bursts at two levels starting together), start
-       time checked against the true burst start
+     - ``+test=detect`` (bursts at two levels starting together, start
+       time checked against the true burst start); model tests
+       ``test_start_time_independent_of_level`` and
+       ``test_start_time_at_1_2x_threshold``
    * - F3
      - Reversed switch. A ``MODE`` write that reverses a switch before it
        finishes can open both gates, and the OR of two asynchronous clocks
@@ -193,8 +195,10 @@ specification was written. They are listed in the following table.
      - high
      - A ``MODE`` write is accepted only when no switch is in progress and
        completes only when its own switch is done.
-     - bench switching case: ``MODE`` written again during a switch, with
-       the phase check on ``core_clk``
+     - ``+test=detect`` (100 switches each way, 30% of them written
+       during the previous switch, every record checked); the phase of
+       ``core_clk`` is not visible at the ports, so the phase check waits
+       for the switching simulation on the final netlist
    * - F4
      - Guards at the old rate. Guard entries made before a switch lie at
        4/3 or 3/4 of the new frequencies and block valid carriers after the
@@ -202,5 +206,6 @@ specification was written. They are listed in the following table.
      - medium
      - The guard table and the compare stages are cleared at a switch, and
        channels released by it leave no guard entry.
-     - bench case: carrier present across a switch, seeded again at the new
-       rate
+     - model tests ``test_guard_entries_cleared_at_switch`` and
+       ``test_carrier_across_switch_seeds_only_new_rate``; no top-level
+       bench run yet
