@@ -20,7 +20,10 @@ placed, scan-stitched database. The clock tree, routing, GDS and the full
 figure below is from placement with ideal clocks.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures measured so far and names the run that made each.
+figures measured so far and names the run that made each. The RTL has not
+changed since commit 88402ab, from which every figure below comes; the
+placement figures were read before `global_connect` was added after the
+placement repair, which changes no timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +37,7 @@ figures measured so far and names the run that made each.
 | Static IR drop per rail | <= 2.5% | not measured | |
 | Shortest `core_clk` phase over 200 switches | >= 4.3 ns | 4.340 ns in a zero-delay unit simulation only | second-ring section |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast | `tools/clock_balance.py` |
-| Sweep of all channels | <= 400 cycles | SWEEP_FIGURE | BENCH_RUN |
+| Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | runs/001 |
 | Planned size | about 31,000 cells | 36,674 logic cells at 32 channels; planned size corrected | runs/001 |
 | Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 59.1% placed | runs/002 |
@@ -52,8 +55,22 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants`,
 synthesis through placement, `signoff run --early` on the placed database,
 and the project's own placement checks (`tools/check_placed.tcl` for legal
 macros and connected supplies, `tools/check_floorplan.py` for the outline,
-keep-out, pin sides, macro orientation, layers and scan chains). `build/` is
-best made a link to a folder outside the checkout.
+keep-out, pin sides, macro orientation, layers and scan chains), and shows
+both checks failing on a damaged copy of the database. It took 20 minutes on
+8 threads in a clean clone. `build/` is best made a link to a folder outside
+the checkout.
+
+## Open items
+
+The open items of the sign-off stand in `tb/pending` and `signoff/pending`.
+The mutant score is 22 of 30 (73%) against a bar of 85%, with the control
+set passing. The locked limits give no port budget for `scan_in`,
+`scan_out` and `irq`, or for any port in shift, so `signoff/harebell_sbp.toml`
+adds the budgets that the specification chooses (30% of the chain clock's
+period for scan, 11 ns of `pclk` for `irq`). The reference model lists two
+demodulator weaknesses as expected failures (a noise-free burst whose loop
+rests 7.8 Hz off can lose frame sync, and the mean power reads about 700 in
+PRI and 490 in RED against the 1,250 that the demodulator section states).
 
 ## Layout of the repository
 
