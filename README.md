@@ -62,7 +62,7 @@ the checkout.
 
 ## Open items
 
-The open items of the sign-off stand in `tb/pending` and `signoff/pending`.
+The open items stand in `tb/pending`.
 The mutant score is 22 of 30 (73%) against a bar of 85%, with the control
 set passing. The locked limits give no port budget for `scan_in`,
 `scan_out` and `irq`, or for any port in shift, so `signoff/harebell_sbp.toml`
