@@ -37,7 +37,7 @@ placement repair, which changes no timing.
 | Insertion from either reference | <= 2.7 ns | not measured; mux path 0.62 ns at slow (Liberty estimate) | second-ring section |
 | `pclk`, `dl_clk` skew | <= 0.5 ns | not measured | |
 | Static IR drop per rail | <= 2.5% | not measured | |
-| Shortest `core_clk` phase over 200 switches | >= 4.3 ns | 4.340 ns in a zero-delay unit simulation only | second-ring section |
+| Shortest `core_clk` phase over 200 switches | >= 4.3 ns | 4.340 ns in a zero-delay unit simulation of the clock control only | unit simulation, not kept in the repository; figure in the second-ring section |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | runs/001 |
