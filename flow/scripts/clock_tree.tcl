@@ -185,16 +185,59 @@ proc buffer_level {net loads master name size span} {
   return $inputs
 }
 
-# Repeaters every spacing um on the straight line between two points, the
-# last one at the end point; returns the last repeater
-proc repeater_chain {net start end spacing master name} {
+# Number of macros, with their halo, that an upright or level segment crosses
+proc crossings {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count 0
+  foreach box $::blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Corner of the L-shaped path between two points that crosses fewer macros.
+# Clock nets route on Metal4 and Metal5, and Metal4 cannot cross an SRAM, so
+# a path over one detours to its end.
+proc path_corner {start end} {
   lassign $start x0 y0
   lassign $end x1 y1
-  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
-  set stages [expr {max(1, int(ceil($length / $spacing)))}]
+  set best {}
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set count [expr {[crossings $start $corner] + [crossings $corner $end]}]
+    if {$best eq "" || $count < [lindex $best 0]} {
+      set best [list $count $corner]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Repeaters every spacing um along that L-shaped path, or a given number of
+# them evenly spaced, the last one at the end point; returns the last
+# repeater and the nets of the chain
+proc repeater_chain {net start end spacing master name {stages 0}} {
+  set corner [path_corner $start $end]
+  lassign $start x0 y0
+  lassign $corner xc yc
+  lassign $end x1 y1
+  set first  [expr {abs($xc - $x0) + abs($yc - $y0)}]
+  set length [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
+  if {$stages == 0} {
+    set stages [expr {max(1, int(ceil($length / double($::dbu) / $spacing)))}]
+  }
   set chain_nets {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set point [list [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]]
+    set distance [expr {$length * $stage / double($stages)}]
+    if {$distance <= $first && $first > 0} {
+      set fraction [expr {$distance / double($first)}]
+      set point [list [expr {round($x0 + ($xc - $x0) * $fraction)}] [expr {round($y0 + ($yc - $y0) * $fraction)}]]
+    } else {
+      set fraction [expr {($distance - $first) / double(max(1, $length - $first))}]
+      set point [list [expr {round($xc + ($x1 - $xc) * $fraction)}] [expr {round($yc + ($y1 - $yc) * $fraction)}]]
+    }
     set suffix [expr {$stage == $stages ? "" : "_$stage"}]
     set inst [add_cell $master $name$suffix $point]
     [input_pin $inst] connect $net
@@ -204,6 +247,16 @@ proc repeater_chain {net start end spacing master name} {
     }
   }
   return [list $inst $chain_nets]
+}
+
+# Repeaters that a path of this length needs
+proc chain_stages {start end spacing} {
+  set corner [path_corner $start $end]
+  set length 0
+  foreach {from to} [list $start $corner $corner $end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return [expr {max(1, int(ceil($length / double($::dbu) / $spacing)))}]
 }
 
 # -----------------------------------------------------------------------------
@@ -390,34 +443,132 @@ set hub_net [drive $hub {} clock_hub]
 lappend trunk_nets $hub_net
 
 # -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+# The SRAMs wider than barrier_width um leave bands of rows between them that
+# a clock net can leave only at the SRAMs' ends. Run 009's tree builder hung
+# sinks of one band on buffers in the next, and those nets routed at up to
+# eight times their span. Every tap therefore serves one region: a band
+# between such SRAMs, or the open rows that are not in a band. A region of
+# fewer than two groups joins the region nearest to it.
+set barrier_width 600
+set barriers {}
+foreach inst [$::block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box getDX] >= $barrier_width * $::dbu} {
+    lappend barriers [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc region_of {iterm barriers} {
+  lassign [pin_point $iterm] x y
+  set below open
+  set above open
+  set below_y -1
+  set above_y 1e12
+  foreach barrier $barriers {
+    lassign $barrier name x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1} continue
+    if {$y1 <= $y && $y1 > $below_y} {
+      set below_y $y1
+      set below $name
+    }
+    if {$y0 >= $y && $y0 < $above_y} {
+      set above_y $y0
+      set above $name
+    }
+  }
+  return [expr {$below eq "open" && $above eq "open" ? "open" : "$below $above"}]
+}
+
+set regions {}
+foreach iterm $leaf_inputs {
+  dict lappend regions [region_of $iterm $barriers] $iterm
+}
+
+set minimum_region [expr {2 * $group_size}]
+dict for {name members} $regions {
+  if {[llength $members] >= $minimum_region} continue
+  dict unset regions $name
+  foreach iterm $members {
+    set best {}
+    lassign [pin_point $iterm] x y
+    dict for {other others} $regions {
+      if {[llength $others] < $minimum_region} continue
+      foreach other_iterm $others {
+        lassign [pin_point $other_iterm] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {[crossings [list $x $y] [path_corner [list $x $y] [list $other_x $other_y]]] > 0} {
+          set distance [expr {$distance + 1000 * $::dbu}]
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other]
+        }
+      }
+    }
+    dict lappend regions [lindex $best 1] $iterm
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Branches and taps
 # -----------------------------------------------------------------------------
-# The second level splits the leaf drivers into four groups of equal count,
-# one branch buffer each, and each branch feeds two taps of half its group.
-# Branches and taps sit at the centre of their group's spread, and the tree
-# builder balances the tree below each tap.
+# The tree builder gives a tap of up to tap_size sinks four levels, since it
+# clusters sinks by seven and 112 sinks make at most 16 clusters. Taps of
+# about equal count then end with equal levels. Each region splits into
+# branches of up to four taps. Every path from the hub to a tap takes the
+# same number of repeaters, so that long and short paths differ only in wire.
+set tap_size      110
+set branch_taps   4
+set branch_groups {}
+dict for {name members} $regions {
+  set taps     [expr {int(ceil([llength $members] / double($tap_size)))}]
+  set branches [expr {int(ceil($taps / double($branch_taps)))}]
+  foreach group [split_groups $members [expr {int(ceil([llength $members] / double($branches)))}] 100000] {
+    set group_taps [expr {int(ceil([llength $group] / double($tap_size)))}]
+    lappend branch_groups [list $group [split_groups $group [expr {int(ceil([llength $group] / double($group_taps)))}] 100000]]
+  }
+}
+
+set hub_stages 1
+set tap_stages 1
+foreach branch_group $branch_groups {
+  lassign $branch_group group parts
+  set branch_point [free_point {*}[spread_centre $group]]
+  set hub_stages [expr {max($hub_stages, [chain_stages [$hub getLocation] $branch_point $repeater_spacing])}]
+  foreach part $parts {
+    set tap_stages [expr {max($tap_stages, [chain_stages $branch_point [free_point {*}[spread_centre $part]] $repeater_spacing])}]
+  }
+}
+
 lassign $hub_point hub_x hub_y
-set quarter [expr {([llength $leaf_inputs] + 3) / 4}]
 set tap_nets {}
-foreach group [split_groups $leaf_inputs $quarter 100000] {
-  set branch_point [spread_centre $group]
+foreach branch_group $branch_groups {
+  lassign $branch_group group parts
+  set branch_point [free_point {*}[spread_centre $group]]
   lassign $branch_point x y
   set name clock_branch_[expr {$y < $hub_y ? "south" : "north"}]_[expr {$x < $hub_x ? "west" : "east"}]
-  if {[$::block findInst $name] ne "NULL"} {
-    append name _[llength $tap_nets]
+  set suffix 0
+  while {[$::block findInst ${name}_$suffix] ne "NULL"} {
+    incr suffix
   }
-  lassign [repeater_chain $hub_net [$hub getLocation] $branch_point $repeater_spacing $trunk_buffer $name] branch branch_nets
+  append name _$suffix
+  lassign [repeater_chain $hub_net [$hub getLocation] $branch_point $repeater_spacing $trunk_buffer $name $hub_stages] branch branch_nets
   lappend trunk_nets {*}[lrange $branch_nets 1 end]
   set branch_net [drive $branch {} $name]
+  lappend trunk_nets $branch_net
 
   set index 0
-  foreach part [split_groups $group [expr {([llength $group] + 1) / 2}] 100000] {
+  foreach part $parts {
     set tap_name [string map {branch tap} $name]_$index
-    lassign [repeater_chain $branch_net [$branch getLocation] [spread_centre $part] $repeater_spacing $trunk_buffer $tap_name] tap
+    lassign [repeater_chain $branch_net [$branch getLocation] [free_point {*}[spread_centre $part]] $repeater_spacing $trunk_buffer $tap_name $tap_stages] tap tap_chain
+    lappend trunk_nets {*}[lrange $tap_chain 1 end]
     lappend tap_nets [[drive $tap $part $tap_name] getName]
     incr index
   }
 }
+puts [format "Clock tree: %d regions, %d branches, %d taps, %d repeaters to a branch, %d to a tap" \
+  [dict size $regions] [llength $branch_groups] [llength $tap_nets] $hub_stages $tap_stages]
 
 # -----------------------------------------------------------------------------
 # Trunk wiring rule

@@ -77,9 +77,11 @@ puts "FIGURE clock_fanout_clones $split_count"
 # 60 ps slower than they rise, which shortens the SRAM's low clock phase
 # below the 4.3 ns that the mode switch must keep. The trunk, which carries
 # a wiring rule, and nets that already drive eight loads are never tapped.
+# The window leaves room below the 0.6 ns limit for the growth of skew from
+# placement to extraction (0.483 to 0.539 ns on run 010, window 0.45).
 # The hook runs inside a procedure, so the two bounds are global.
 set sram_lead    0.2
-set skew_window  0.45
+set skew_window  0.40
 set sram_buffers {sg13g2_buf_4}
 
 set flop_arrivals {}
