@@ -149,6 +149,7 @@ lappend strips $strip
 
 set tie_low       sg13g2_tielo
 set and_master    [[ord::get_db] findMaster sg13g2_and2_1]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master    [[ord::get_db] findMaster sg13g2_tiehi]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -227,8 +228,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$gate findITerm B] connect $scan_mode
   set data [output_net $gate X "scan_out_gated_$chain"]
 
-  # Scan output, through its port buffer where there is one. The constant
-  # that held the port low is removed.
+  # Scan output through the port's buffer. The flow buffers no port that a
+  # constant drives, so such a port gets a buffer here. The constant that
+  # held the port low is removed.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set driver [net_driver [$port getNet]]
   if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "X"} {
@@ -238,7 +240,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $input connect $data
   } else {
     set held [$port getNet]
-    $port connect $data
+    set box [$port getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 10000)}] \
+                        [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $data
+    $port connect [output_net $buffer X "scan_out_buffered_$chain"]
   }
   if {$held ne "NULL"} {
     set source [net_driver $held]
