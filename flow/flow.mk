@@ -87,8 +87,8 @@ $(FLOW_WORK)/final.done: $(FLOW_WORK)/route.done
 
 # The last repair runs on the routed block with the sign-off parasitics of
 # the base variant: setup and electrical repair against the flow's
-# constraints, setup and hold against each sign-off mode in turn, then a full
-# reroute.
+# constraints, setup and hold against each sign-off mode in turn, port hold
+# in each mode with the fast corner alone, then a full reroute.
 # Its result, the eco variant, is the one signed off. The extraction's
 # verdict also judges the open items, so only its SPEF files are required.
 ECO_PARASITICS = build/signoff/base_parasitics
@@ -110,10 +110,12 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash $(FLOW_WORK)/final.done
 	input=6_eco_repair.odb; for mode in $(ECO_MODES); do \
 	  $(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_mode.tcl RUN_LOG_NAME_STEM=6_eco_$$mode \
 	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=6_eco_$$mode.odb || exit 1; \
-	  input=6_eco_$$mode.odb; \
+	  $(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_mode.tcl RUN_LOG_NAME_STEM=6_eco_$${mode}_fast \
+	    CORNERS=fast ECO_MODE=$$mode ECO_INPUT=6_eco_$$mode.odb ECO_OUTPUT=6_eco_$${mode}_fast.odb || exit 1; \
+	  input=6_eco_$${mode}_fast.odb; \
 	done
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_INPUT=6_eco_$(lastword $(ECO_MODES)).odb
+	  ECO_INPUT=6_eco_$(lastword $(ECO_MODES))_fast.odb
 	$(ECO_MAKE) do-6_report
 	$(ECO_MAKE) do-gds
 	touch $@

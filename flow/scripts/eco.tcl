@@ -20,9 +20,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair
 # -----------------------------------------------------------------------------
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
+
+# Run 009's reroute left four pins up to 6% over the slew limit
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.05
 detailed_placement
 check_placement
 

@@ -28,25 +28,48 @@ puts "ECO repair, mode $mode"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
+# The full reroute after this step moved hold by up to 0.056 ns on run 009,
+# and the typical corner is not loaded, so hold keeps a 0.06 ns margin.
+# A session with the fast corner alone repairs only port hold (below).
+if {[llength $::env(CORNERS)] > 1} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
+}
 
 # -----------------------------------------------------------------------------
-# Hold from input ports
+# Hold at ports
 # -----------------------------------------------------------------------------
 # The resizer leaves hold misses on pins that a port drives directly (the
 # scan inputs into the first flop of each chain, -0.48 ns in shift on run
 # 009). Each such pin gets a delay cell of its own, round by round, until
 # it meets hold with the same margin.
+#
+# With both corners loaded, the mean clock arrival that the shift budgets
+# refer to mixes the corners, and the session read no output hold miss
+# where sign-off read -0.129 ns at fast on run 009 (dl_data, APB read data).
+# A session with the fast corner alone reads it, and there the port buffer
+# of each such output gets a delay cell ahead of it.
 set block      [ord::get_db_block]
 set delay_cell sg13g2_dlygate4sd3_1
 set inserted   0
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_full_name [get_property $path startpoint]]
-    if {[llength [get_ports -quiet $start]] == 0} continue
-    lappend pins [get_full_name [get_property $path endpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $start]] > 0} {
+      lappend pins $end
+    } elseif {[$block findBTerm $end] ne "NULL"} {
+      foreach driver [[[$block findBTerm $end] getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set buffer [$driver getInst]
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins "[$buffer getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
   }
   if {[llength $pins] == 0} break
 
@@ -59,7 +82,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr inserted
   }
 }
-puts "ECO: $inserted delay cells ahead of pins that ports drive"
+puts "ECO: $inserted delay cells at ports, corners $::env(CORNERS)"
 detailed_placement
 check_placement
 
