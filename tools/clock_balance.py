@@ -175,13 +175,16 @@ def walk(chain, cells, edge, slew, wire, final_load):
 def main():
     parser = argparse.ArgumentParser(description="Fall-minus-rise delay through the core clock mux path")
     parser.add_argument("--chain", choices=sorted(CHAINS), default="built")
-    parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
-                                                          "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"))
+    parser.add_argument("--lib-dir", help="the kit's cell Liberty folder, by default under PDK_ROOT")
     parser.add_argument("--slew", type=float, default=0.05, help="transition at the clock port, ns")
     parser.add_argument("--wire", type=float, default=0.004, help="wire on each inner net, pF")
     parser.add_argument("--load", type=float, default=0.012, help="load on the core_clk net, pF")
     parser.add_argument("--limit", type=float, default=0.015, help="largest sum allowed, ns")
     arguments = parser.parse_args()
+    if arguments.lib_dir is None:
+        if not os.environ.get("PDK_ROOT"):
+            sys.exit("clock_balance: PDK_ROOT is not set; set it or give --lib-dir")
+        arguments.lib_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib")
 
     paths = CHAINS[arguments.chain]
     failed = False
