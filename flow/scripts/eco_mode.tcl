@@ -30,11 +30,15 @@ report_worst_slack -min -digits 3
 
 # The full reroute after this step moved hold by up to 0.056 ns on run 009,
 # and the typical corner is not loaded, so hold keeps a 0.06 ns margin.
-# A session with the fast corner alone repairs only port hold (below).
+#
+# A session with both corners mixes their clock latencies, and read hold at
+# the twiddle RAM inputs 0.09 ns better than the fast corner alone (run 010).
+# The session with the fast corner alone therefore repairs hold again, where
+# setup at the slow corner is not seen. Its misses are few and short.
 if {[llength $::env(CORNERS)] > 1} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
 }
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
 
 # -----------------------------------------------------------------------------
 # Hold at ports
