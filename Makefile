@@ -189,6 +189,65 @@ switching-negative:
 	  --out build/switching/negative
 
 # -----------------------------------------------------------------------------
+# Long runs
+# -----------------------------------------------------------------------------
+# Bench runs too long for sign-off's bench list, outside make test and run by
+# make signoff beside the sign-off command. The bench is built once with
+# Verilator and the options of sign-off's bench, and the runs go side by
+# side. A run passes when it exits within its time-out with BENCH PASS as its
+# last bench line and no BENCH FAIL or error.
+LONG_DIR     ?= build/long_runs
+LONG_JOBS    ?= 4
+LONG_TIMEOUT ?= 1800
+LONG_BENCH    = $(LONG_DIR)/obj/bench
+LONG_RUNS     = store pps_second pps_before_half decimation
+
+long_store           = +test=store
+long_pps_second      = +test=pps_second
+long_pps_before_half = +test=pps_second +margin=-100
+long_decimation      = +test=decimation
+
+design_list  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+LONG_SOURCES = $(call design_list,d["files"] + d["bench"]["files"])
+LONG_SRAMS   = $(call design_list,d["macros"] + ["RM_IHPSG13_1P_core_behavioral_bm_bist"])
+LONG_PERIOD  = $(call design_list,[str(d["clocks"][0]["period_ns"])])
+SRAM_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: long-runs long-runs-negative
+
+$(LONG_DIR)/cells.v:
+	@mkdir -p $(LONG_DIR)
+	$(PYTHON) tools/gate_level/cell_models.py $@
+
+$(LONG_BENCH): $(LONG_SOURCES) $(LONG_DIR)/cells.v design.json
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+	  --x-assign unique --output-split-cfuncs 1000 -j $(LONG_JOBS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --Mdir $(LONG_DIR)/obj -o bench --top-module harebell_sbp_tb -Itb -Irtl \
+	  $(LONG_DIR)/cells.v $(foreach sram,$(LONG_SRAMS),$(SRAM_MODELS)/$(sram).v) $(LONG_SOURCES) \
+	  > $(LONG_DIR)/build.log 2>&1 || { tail -20 $(LONG_DIR)/build.log; exit 1; }
+
+long-runs: $(LONG_BENCH)
+	@$(MAKE) --no-print-directory -k -j $(LONG_JOBS) $(addprefix long-run-,$(LONG_RUNS))
+
+# An unknown run and a run cut by its time-out must both fail
+long-runs-negative: $(LONG_BENCH)
+	tests/cases/long_runs_bad.sh $(LONG_DIR)
+
+long-run-%:
+	@log=$(LONG_DIR)/$*.log; start=$$(date +%s); \
+	timeout $(LONG_TIMEOUT) $(LONG_BENCH) +verilator+seed+1 $(long_$*) +period_ns=$(LONG_PERIOD) > $$log 2>&1; \
+	code=$$?; seconds=$$(( $$(date +%s) - start )); \
+	last=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1); \
+	if [ $$code -eq 124 ]; then result="FAIL timed out after $(LONG_TIMEOUT) s"; \
+	elif [ $$code -ne 0 ]; then result="FAIL exit code $$code"; \
+	elif grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log || [ "$$last" != "BENCH PASS" ]; then \
+	  result="FAIL $$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' $$log)"; \
+	else result=PASS; fi; \
+	printf 'long run %-16s %5d s  %s\n' $* $$seconds "$$result"; \
+	test "$$result" = PASS
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The whole block from a clean checkout to GDS, the hand-off views, the own
@@ -203,8 +262,10 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 switching SWITCH_PARASITICS=$(VIEW_PARASITICS) > build/switching.log 2>&1 & \
 	switching=$$!; \
+	$(MAKE) --no-print-directory long-runs > build/long_runs.log 2>&1 & long_runs=$$!; \
 	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
 	wait $$switching || status=1; \
 	cat build/switching.log; \
+	wait $$long_runs || status=1; cat build/long_runs.log; \
 	$(MAKE) --no-print-directory switching-negative || status=1; \
 	exit $$status

@@ -105,7 +105,8 @@
       "+test=registers",
       "+test=pps",
       "+test=lock",
-      "+test=trace"
+      "+test=trace",
+      "+test=reseed"
     ]
   },
   "spec": "doc/spec.rst",

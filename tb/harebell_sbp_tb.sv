@@ -407,11 +407,44 @@ module harebell_sbp_tb;
   int last_sequence;
 
   // Power-on: both resets low together with pclk running
+  //
+  // The resets are applied twice, with both references running, whatever
+  // the run does later. A simulator resets a flop only at a falling edge of
+  // its reset or at a clock edge. From a random start a reset synchroniser
+  // can start low, and a flop behind it then sees no falling edge, nor a
+  // clock edge when its clock gate is shut in reset (the demodulator
+  // pipeline). The first pass brings every synchroniser output high, so
+  // that it falls in the second.
   task automatic power_on();
+    bit pri_wanted;
+    bit red_wanted;
+
+    pri_wanted  = pri_running;
+    red_wanted  = red_running;
+    pri_running = 1'b1;
+    red_running = 1'b1;
+    rst_n       = 1'b1;
+    presetn     = 1'b1;
+    dl_rst_n    = 1'b1;
+    #(1.0);
+
+    // First pass
+    rst_n    = 1'b0;
+    presetn  = 1'b0;
+    dl_rst_n = 1'b0;
+    #(300.0);
+    rst_n    = 1'b1;
+    presetn  = 1'b1;
+    dl_rst_n = 1'b1;
+    wait_core_ready();
+
+    // Second pass
     rst_n    = 1'b0;
     presetn  = 1'b0;
     dl_rst_n = 1'b0;
     #(200.0 + random.range(0, 200));
+    pri_running    = pri_wanted;
+    red_running    = red_wanted;
     downlink.armed = 1'b1;
     fork
       begin #(random.range(0, 100)); rst_n    = 1'b1; end
@@ -1284,6 +1317,105 @@ module harebell_sbp_tb;
   endtask
 
   // ===========================================================================
+  // Run: channel released and seeded again within one sweep
+  // ===========================================================================
+  // Three carriers and a long burst are seeded in frame 0 and take channels
+  // 0 to 3 in bin order. With the lock level above any dump, the burst's
+  // lock count rises at every dump after frame sync, which this run finds in
+  // the second-last sample of the preamble, so the lock count set here
+  // releases channel 3 in sample RESEED_SAMPLE. The burst that starts with
+  // frame 1 is decided about 50 cycles into that sample (the search takes
+  // three cycles a bin, and the burst lies at search position 325). It must
+  // take channel 3 while the state RAM still holds the released burst. A
+  // seed decided before the release takes channel 4 instead.
+  //
+  // Two reads bound the seed at the ports. LOCK_LOSS_COUNT, read after the
+  // pass of channel 3 in the previous sample, must still be zero, and
+  // SEED_COUNT, read before the next sample, must already count the seed.
+  // The carriers keep more than the widened tolerance apart. Frame sync can
+  // move by a sample with the noise, so the lock count suits the default
+  // +seed=, and with another seed the run fails its timing checks rather
+  // than pass a weaker case.
+  localparam real RESEED_BINS[4] = '{17.2, 119.2, 221.2, -84.8};
+  localparam real RESEED_BIN     = -186.8;
+  localparam int  RESEED_CHANNEL = 3;
+  localparam int  RESEED_SAMPLE  = 1079;
+  localparam int  SEED_READ      = 80;
+
+  task automatic run_reseed();
+    int          carrier;
+    int          value;
+    longint      first;
+    longint      released_sample;
+    beacon       released;
+    beacon       reseeded;
+
+    carrier               = int'(CARRIER_BITS) * samples_per_bit(1'b0);
+    settings.tolerance    = 2 * 2048;
+    settings.lock_level   = 16'hFFFF;
+    settings.lock_dumps   = RESEED_SAMPLE + 1 - carrier - PREAMBLE_BITS * samples_per_bit(1'b0);
+    settings.sync_timeout = 600;
+    settings.guard_frames = 16;
+    settings.start_offset = offset_for(carrier, 1'b0);
+    source.noise_sigma    = 20.0;
+    red_running           = 1'b0;
+    bring_up();
+    release_samples(first);
+
+    // The released burst leaves the air with its release, and the new one
+    // has a longer carrier, so that it pulls in well before its preamble
+    released_sample = first + RESEED_SAMPLE;
+    for (int k = 0; k < 3; k++) launch(make_tone(RESEED_BINS[k], 100.0, first + 1));
+    released               = make_beacon(RESEED_BINS[3], 300.0, first + 1, carrier, 1'b1);
+    released.expect_record = 1'b0;
+    released.stop_ns       = strobe_time(released_sample + 1) - 0.5;
+    reseeded               = make_beacon(RESEED_BIN, 300.0, first + FRAME_SAMPLES, carrier + 256, 1'b0);
+    launch(released);
+    launch(reseeded);
+
+    wait_sample(decided(first, 0));
+    expect_count(REG_SEED_COUNT, 4, "SEED_COUNT after frame 0");
+    write_reg(REG_TOLERANCE, 72 * 2048);
+
+    // Lower bound: not yet released after its pass in the previous sample
+    wait_sample(released_sample - 1);
+    #(SEED_READ * pri_period);
+    read_counter(REG_LOCK_LOSS_COUNT, value);
+    if (value != 0) fail($sformatf("channel %0d was released before sample %0d", RESEED_CHANNEL, released_sample));
+    if (apb.last_complete > strobe_time(released_sample))
+      fail("LOCK_LOSS_COUNT read ended after the sample of the release");
+    note($sformatf("LOCK_LOSS_COUNT 0 from %0.0f to %0.0f ns after the strobe of sample %0d",
+                   apb.last_setup - strobe_time(released_sample - 1),
+                   apb.last_complete - strobe_time(released_sample - 1), released_sample - 1));
+
+    // Upper bound: seeded before the next pass of the channel
+    wait_sample(released_sample);
+    #(SEED_READ * pri_period);
+    read_counter(REG_SEED_COUNT, value);
+    if (value != 5) fail($sformatf("SEED_COUNT is %0d in the sample of the release, expected 5", value));
+    if (apb.last_complete > strobe_time(released_sample + 1))
+      fail("SEED_COUNT read ended after the sample of the release");
+    note($sformatf("SEED_COUNT %0d from %0.0f to %0.0f ns after the strobe of sample %0d", value,
+                   apb.last_setup - strobe_time(released_sample),
+                   apb.last_complete - strobe_time(released_sample), released_sample));
+    expect_count(REG_LOCK_LOSS_COUNT, 1, "LOCK_LOSS_COUNT");
+
+    // The reseeded burst keeps its lock
+    write_reg(REG_LOCK, 32'((2 << 16) | 255));
+
+    wait_records(1, 8000.0);
+    if (downlink.records.size() > 0 && int'(downlink.records[0].beat0[13:8]) != RESEED_CHANNEL)
+      fail($sformatf("the burst seeded after the release was recorded from channel %0d, expected %0d",
+                     downlink.records[0].beat0[13:8], RESEED_CHANNEL));
+    expect_count(REG_SEED_COUNT, 5, "SEED_COUNT at the end");
+    expect_count(REG_LOCK_LOSS_COUNT, 1, "LOCK_LOSS_COUNT at the end");
+    expect_count(REG_SYNC_LOSS_COUNT, 0, "SYNC_LOSS_COUNT");
+    expect_count(REG_RECORD_COUNT, 1, "RECORD_COUNT");
+    expect_active(3);
+    check_all_received();
+  endtask
+
+  // ===========================================================================
   // Run: recorded trace against the reference model
   // ===========================================================================
   // Three short bursts in noise are played from a file that also holds the
@@ -1579,9 +1711,10 @@ module harebell_sbp_tb;
   // ===========================================================================
   // Run: time base and PPS
   // ===========================================================================
-  // Time is checked against the bench's own count of reference time. A PPS
-  // edge at the nominal second needs half a second of simulated time, so
-  // only edges well before the half second are sent here.
+  // Time is checked against the bench's own count of reference time. An
+  // edge at or past half a second needs half a second of simulated time, so
+  // only edges well before it are sent here, and the long runs of
+  // run_pps_second send one on each side of it.
   localparam longint READ_TOLERANCE = 40;
 
   task automatic check_time(string what, longint low_margin = READ_TOLERANCE);
@@ -1702,12 +1835,108 @@ module harebell_sbp_tb;
   endtask
 
   // ===========================================================================
+  // Run: PPS edge at half a second
+  // ===========================================================================
+  // The edge comes +margin= units (100 unless given) after the fraction
+  // passes half a second, and the seconds must rise only when the fraction
+  // that PPS_FRACTION keeps is at least half a second. Half a second of
+  // simulated time takes about ten minutes, so these runs are long runs.
+  localparam longint HALF_SECOND = FRACTION_WRAP / 2;
+
+  task automatic run_pps_second();
+    longint      margin;
+    longint      counted;
+    realtime     edge_ns;
+    logic [31:0] fraction;
+    logic [31:0] seconds;
+
+    if (!$value$plusargs("margin=%d", margin)) margin = 100;
+    source.hold = 1'b1;
+    red_running = 1'b0;
+    power_on();
+    anchor_time();
+
+    // Free running up to just before the edge
+    edge_ns = anchor_at[0] + real'(HALF_SECOND + margin - anchor_value[0]) / units_per_ns(1'b0);
+    #(edge_ns - 20000.0 - $realtime);
+    check_time("free running for half a second");
+    expect_reg(REG_TIME_SECONDS, 32'h0);
+    #(edge_ns - $realtime);
+    pps_pulse(100.0);
+
+    // The seconds follow the fraction that the edge replaced
+    read_reg(REG_PPS_FRACTION, fraction);
+    read_reg(REG_TIME_SECONDS, seconds);
+    counted = longint'(fraction[27:0]) >= HALF_SECOND;
+    note($sformatf("PPS edge %0d units from half a second replaced fraction %0d, seconds %0d",
+                   margin, fraction[27:0], seconds));
+    if (seconds != 32'(counted))
+      fail($sformatf("seconds %0d after an edge that replaced fraction %0d", seconds, fraction[27:0]));
+    if (counted != (margin >= 0))
+      fail($sformatf("the edge aimed %0d units from half a second replaced fraction %0d", margin, fraction[27:0]));
+    anchor_value[$] += longint'(seconds) * FRACTION_WRAP;
+    #(20000.0);
+    check_time("after the edge");
+  endtask
+
+  // ===========================================================================
+  // Run: dumps of several samples
+  // ===========================================================================
+  // PRI dumps four samples and RED three, so the dump shift is 2 in PRI and 1
+  // in RED, where the dump length is not a power of two. A burst is sent in
+  // each mode, with a switch between them that restarts the dump counter.
+  // The integral shift is raised by 2 to keep the loop's gain per dump near
+  // that of one-sample dumps. Bits take 48 and 36 samples, so the run takes
+  // about a minute and is a long run.
+  localparam int DECIMATION_PRI     = 4;
+  localparam int DECIMATION_RED     = 3;
+  localparam int DECIMATION_CARRIER = 1024;
+
+  task automatic run_decimation();
+    longint first;
+    beacon  pri_burst;
+    beacon  red_burst;
+
+    settings.decimation_pri = DECIMATION_PRI;
+    settings.decimation_red = DECIMATION_RED;
+    settings.integral_shift = 10;
+    settings.start_offset   = offset_for(DECIMATION_CARRIER, 1'b0);
+    source.noise_sigma      = 20.0;
+    bring_up();
+    release_samples(first);
+
+    pri_burst = make_beacon(60.3, 300.0, first + 1, DECIMATION_CARRIER, 1'b1);
+    launch(pri_burst);
+    wait_sample(decided(first, 0));
+    expect_count(REG_SEED_COUNT, 1, "SEED_COUNT after the PRI frame");
+    wait_records(1, 20000.0);
+
+    // RED after a switch, with its own start offset
+    switch_mode(1'b1);
+    settings.start_offset = offset_for(DECIMATION_CARRIER, 1'b1);
+    write_reg(REG_START_OFFSET, 32'(settings.start_offset));
+    anchor_time();
+    release_samples(first);
+    red_burst = make_beacon(-100.3, 300.0, first + 1, DECIMATION_CARRIER, 1'b0, 1'b1);
+    launch(red_burst);
+    wait_sample(decided(first, 0));
+    expect_count(REG_SEED_COUNT, 2, "SEED_COUNT after the RED frame");
+    wait_records(2, 30000.0);
+
+    expect_count(REG_RECORD_COUNT, 2, "RECORD_COUNT");
+    expect_count(REG_SYNC_LOSS_COUNT, 0, "SYNC_LOSS_COUNT");
+    expect_count(REG_LOCK_LOSS_COUNT, 0, "LOCK_LOSS_COUNT");
+    expect_count(REG_SWITCH_RELEASE_COUNT, 0, "SWITCH_RELEASE_COUNT");
+    check_all_received();
+  endtask
+
+  // ===========================================================================
   // Run: full store
   // ===========================================================================
   // Pairs of bursts half the sample rate apart fill the store. Pairs take
   // turns among three sets of frequencies, so that each set comes round
   // after its ten-frame guard has expired. The run takes about 8 minutes,
-  // far over the budget of the listed runs.
+  // far over the budget of the listed runs, so it is a long run.
   localparam int STORE_RECORDS = 128;
 
   task automatic run_store();
@@ -1790,9 +2019,9 @@ module harebell_sbp_tb;
     pri_running       = 1'b1;
     red_running       = 1'b1;
     scan_running      = 1'b0;
-    rst_n             = 1'b0;
-    presetn           = 1'b0;
-    dl_rst_n          = 1'b0;
+    rst_n             = 1'b1;
+    presetn           = 1'b1;
+    dl_rst_n          = 1'b1;
     pps               = 1'b0;
     default_settings();
 
@@ -1807,26 +2036,32 @@ module harebell_sbp_tb;
     source.noise        = new(seed * 7919 + 1);
     downlink.random     = new(seed * 104729 + 3);
     case (test)
-      "workload":  watchdog_ns = 8.0e6;
-      "detect":    watchdog_ns = 14.0e6;
-      "registers": watchdog_ns = 1.0e6;
-      "pps":       watchdog_ns = 1.0e6;
-      "lock":      watchdog_ns = 8.0e6;
-      "trace":     watchdog_ns = 6.0e6;
-      default:     watchdog_ns = 1.0e9;
+      "workload":   watchdog_ns = 8.0e6;
+      "detect":     watchdog_ns = 14.0e6;
+      "registers":  watchdog_ns = 1.0e6;
+      "pps":        watchdog_ns = 1.0e6;
+      "lock":       watchdog_ns = 8.0e6;
+      "trace":      watchdog_ns = 6.0e6;
+      "reseed":     watchdog_ns = 8.0e6;
+      "pps_second": watchdog_ns = 0.6e9;
+      "decimation": watchdog_ns = 0.1e9;
+      default:      watchdog_ns = 1.0e9;
     endcase
     clocks_ready = 1'b1;
 
     note($sformatf("run %0s, seed %0d, clk_pri %0.3f ns, clk_red %0.4f ns", test, seed, pri_period, red_period));
     case (test)
-      "workload":  run_workload();
-      "detect":    run_detect();
-      "registers": run_registers();
-      "pps":       run_pps();
-      "lock":      run_lock();
-      "trace":     run_trace();
-      "store":     run_store();
-      default:     fail($sformatf("unknown test %s", test));
+      "workload":   run_workload();
+      "detect":     run_detect();
+      "registers":  run_registers();
+      "pps":        run_pps();
+      "lock":       run_lock();
+      "trace":      run_trace();
+      "reseed":     run_reseed();
+      "store":      run_store();
+      "pps_second": run_pps_second();
+      "decimation": run_decimation();
+      default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end

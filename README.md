@@ -103,10 +103,11 @@ the project's placement checks (`tools/check_placed.tcl`,
 layout checks failing on damaged inputs.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
-on the routed block, builds the hand-off views, runs the own checks and the
-switching simulation beside `signoff run`. Run 009 took about one hour to
-the routed block, one hour for the ECO and its reroute, and about two hours for
-the views, own checks and sign-off, on 8 threads. The targets behind it can
+on the routed block, builds the hand-off views, runs the own checks, and runs
+the switching simulation and the long bench runs beside `signoff run`. Run
+009 took about one hour to the routed block, one hour for the ECO and its
+reroute, and about two hours for the views, own checks and sign-off, on 8
+threads. The targets behind it can
 be run alone.
 
 | Target | Result |
@@ -117,7 +118,8 @@ be run alone.
 | `make views-compare` | the `pri` slow model against the block's own timing of one input and one output per interface |
 | `make layout-checks` | clock insertion and skew, clock-pin slew, utilisation, GDS keep-out, scan shift, four-state reset |
 | `make -j3 switching` | clock switching simulation at each corner |
-| `make negative-layout-checks negative-simulations switching-negative` | each own check on its bad input |
+| `make long-runs` | the testbench runs too long for sign-off's bench list (full store, PPS at half a second, dumps of several samples), four at a time |
+| `make negative-layout-checks negative-simulations switching-negative long-runs-negative` | each own check on its bad input |
 
 `build/` is best made a link to a folder outside the checkout.
 
@@ -131,9 +133,7 @@ chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
 `irq`). The reference model lists two demodulator weaknesses as expected
 failures (a noise-free burst whose loop rests 7.8 Hz off can lose frame
 sync, and the mean power reads about 700 in PRI and 490 in RED against the
-1,250 that the demodulator section states). With a random start state of
-Verilator's, three testbench runs stop at power-on (`bench_random_start`),
-which is not yet diagnosed.
+1,250 that the demodulator section states).
 
 ## Layout of the repository
 
