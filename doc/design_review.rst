@@ -177,8 +177,13 @@ specification was written. They are listed in the following table.
      - A seed-pending flag. The first pass after a seed starts from the
        seeded state and ignores the RAM, and the table ignores the
        write-backs of a seed-pending channel.
-     - model test ``test_seeded_channel_runs_from_seeded_state``; no
-       top-level bench run yet
+     - model test ``test_seeded_channel_runs_from_seeded_state``;
+       ``+test=reseed`` (a channel released and seeded again within one
+       sweep, its new record checked). At the top level no pass that
+       writes is in flight when its channel is seeded again, because a
+       release by the demodulator comes with the write of its pass, a
+       finished channel's passes write nothing, and no seed follows a
+       switch within a frame
    * - F2
      - Start time depends on level. The recorded burst start was the time
        of detection, which varies by milliseconds with the signal level and
@@ -297,7 +302,20 @@ the clock tree carry the fixes.
    * - L9
      - Routed clock levels. The tree builder's level nets under the taps
        extract at 1.5 to 1.9 kohm and 0.26 to 0.35 pF, so ``core_clk``
-       skew reads 1.42 ns routed against 0.39 ns placed (run 009).
+       skew reads 1.42 ns routed against 0.39 ns placed (run 009). These
+       nets join sinks on both sides of the 784 um wide east SRAMs, and
+       route round the SRAMs' ends at up to eight times their span.
      - high
-     - None yet: it stands in the open items.
+     - Each tap serves one region between wide SRAMs, and trunk paths
+       take the L-shaped route that crosses no macro. Run 010: 0.539 ns
+       skew and 2.531 ns insertion, routed.
      - ``tools/check_clock_tree.tcl``
+   * - L10
+     - Corners mixed in repair. With the slow and fast corners in one
+       session, the ECO read no output hold miss in ``shift`` where
+       sign-off read -0.129 ns at fast (run 009), and read the twiddle RAM
+       inputs at least 0.09 ns better than the fast corner alone (run 010).
+     - high
+     - Each mode is repaired again in a session with the fast corner
+       alone, for hold and for port hold.
+     - ``signoff run``, slack

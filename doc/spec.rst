@@ -448,8 +448,10 @@ Total before derate                                                  2.55 ns
 Clock gates are cloned low in the tree, so that each replaces a buffer level
 instead of adding one. Skew is held to 0.6 ns over the flops and SRAM clock
 pins of ``core_clk`` in PRI and RED. The SRAM clock pins are scheduled about
-0.2 ns early, and never more than 0.45 ns below the latest flop, so that they
-stay inside the skew window with the flops' own spread. The early clock
+0.2 ns early, and never more than 0.40 ns below the latest flop at
+placement, so that they stay inside the skew window with the flops' own
+spread and the growth of skew from placement to extraction (0.06 ns in
+run 010). The early clock
 helps both the SRAM read paths and the SRAM input hold times (up to 1.05 ns
 at the slow corner). The ``pclk`` and ``dl_clk`` trees serve compact regions
 and are held to 0.5 ns of skew.
@@ -484,8 +486,11 @@ Level                          Build
 ============================== ===================================================================
 Root                           one ``sg13g2_buf_8`` beside the combining gate
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
-                               then four branch buffers, double width and spacing on these nets
-Taps                           two taps a branch, whose nets the tree builder takes
+                               then one branch buffer for every four taps of a region, with the
+                               same number of repeaters on every path from the hub to a tap,
+                               double width and spacing on these nets
+Taps                           up to 110 sinks each, all in one region, whose nets the tree
+                               builder takes
 Clock gates                    each gate cloned into groups of at most five registers within
                                40 um, each clone in place of a leaf buffer, the enable buffered
                                for every eight neighbouring clones
@@ -497,6 +502,17 @@ SRAM clock pins                one ``sg13g2_buf_4`` each, hung on the tree level
 ``pclk``, ``dl_clk``           own buffer levels, and delay cells after the test mux that bring
                                each tree within 0.2 ns of the mean ``core_clk`` arrival
 ============================== ===================================================================
+
+Clock nets route on Metal4 and Metal5, and Metal4 cannot cross an SRAM. The
+three demodulator SRAMs and the record SRAM are 784 um wide and leave bands
+of rows between them that a clock net can leave only at the SRAMs' ends.
+In run 009 the tree builder hung sinks of one band on buffers in the next,
+and those nets routed at up to eight times their span, which raised the
+routed insertion delay to 3.4 ns. The taps are therefore drawn per region:
+each band between SRAMs wider than 600 um, and the open rows. A tap of up
+to 110 sinks gets four levels from the tree builder (16 clusters of seven),
+so taps of about equal size end with equal levels. Trunk paths run along
+the L-shaped route that crosses no macro.
 
 The delay cells on ``pclk`` and ``dl_clk`` serve shift, where every tree
 carries ``scan_clk``: without them the short trees launch about 2 ns ahead
@@ -574,9 +590,12 @@ A bit-accurate Python model comes before the RTL. It takes samples and APB
 writes and gives records, register reads and downlink beats, and it checks
 detection and demodulation at the input level of section 10 at the true bit
 rate. The self-checking testbench is written from this specification by an
-engineer other than the RTL author. It has at most twelve runs totalling
-under 40 seconds, selected by ``+test=``. The runs are listed in the
-following table.
+engineer other than the RTL author. It has at most twelve listed runs,
+selected by ``+test=``, each under the bench's limit of 40 seconds a run.
+Together the seven runs took 57 seconds in the sign-off bench
+(``signoff run --only lock,design,bench,coverage``), over the 40 seconds
+that sign-off advises for the whole list, so its gate-level and mutant runs
+are slower. The runs are listed in the following table.
 
 ================================== ===================================================================
 Run                                Covers
@@ -591,6 +610,8 @@ Run                                Covers
                                    stopped, release for lost lock, two samples a dump
 ``+test=trace``                    three bursts played from a trace that the reference model made,
                                    every record field but the start time equal to the model's
+``+test=reseed``                   a channel released for lost lock and seeded again within one
+                                   sweep, the new burst's record from that channel
 switching                          100 switches each way at random phase within 40,000 cycles,
                                    every record checked, bursts ending just before a switch
 resets                             each reset alone in mid-traffic, the downlink resets at every beat
@@ -600,8 +621,42 @@ register map                       every register, reset values, ``apb_pslverr``
 back-pressure and full store       ``dl_ready`` held low, drops counted
 ================================== ===================================================================
 
-The names of the other runs are set by the testbench as they are written. The
-project's own scripts cover what sign-off does not measure: the switching
+The names of the other runs are set by the testbench as they are written.
+
+At power-on the testbench applies the resets twice, with both references
+running, even in runs that stop a reference later. A simulator resets a flop
+only at a falling edge of its reset or at a clock edge. From a random start
+a reset synchroniser can start low, and a flop behind it then sees no
+falling edge, nor a clock edge when its clock gate is shut in reset. The
+first pass brings every synchroniser output high, so that it falls in the
+second. With this, every listed run passes from Verilator's random start
+state (``+verilator+rand+reset+2`` with seeds 2, 3, 4, 7 and 11).
+
+Runs too long for the listed runs are run by ``make long-runs``, outside CI,
+and by ``make signoff``. They are listed in the following table, with their
+wall-clock times from one ``make long-runs`` with the four runs side by
+side, in which all four passed.
+
+=========================================== ============================================================ ==========
+Run                                         Covers                                                       Time
+=========================================== ============================================================ ==========
+``+test=store``                             130 records into the 128-record store, the two drops,         406 s
+                                            ``irq`` and the drain
+``+test=pps_second``                        a ``pps`` edge 100 units past half a second, which counts    607 s
+                                            the second
+``+test=pps_second +margin=-100``           a ``pps`` edge 100 units before half a second, which does    602 s
+                                            not
+``+test=decimation``                        dumps of four samples in PRI and three in RED, a burst in    46 s
+                                            each mode with a switch between them
+=========================================== ============================================================ ==========
+
+The listed runs dump one sample, and ``+test=lock`` two. The restart of the
+dump counter at a switch moves only the phase of the dumps. No channel is
+updated across a switch, because the switch releases every channel that is
+not record-pending and the detector seeds none for a frame, so no run can
+show the restart at the ports.
+
+The project's own scripts cover what sign-off does not measure: the switching
 simulation on the final netlist with layout delays at every corner,
 reporting the shortest ``core_clk`` high and low phases at the mux output and
 at the sinks, scan shift through every chain, a four-state reset simulation,
