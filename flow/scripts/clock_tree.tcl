@@ -130,9 +130,19 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
+# The tree builder keys its sinks by pin location, and in run 011 it dropped
+# a gate clone that stood exactly on another one, so a cell placed on a taken
+# point moves along by one site
+set ::site_width  [[[lindex [$::block getRows] 0] getSite] getWidth]
+set ::used_points {}
+
 proc add_cell {master name point} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   lassign [free_point {*}$point] x y
+  while {[dict exists $::used_points "$x $y"]} {
+    incr x $::site_width
+  }
+  dict set ::used_points "$x $y" 1
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst

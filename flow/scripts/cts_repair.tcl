@@ -2,6 +2,20 @@
 # cts_repair.tcl    SRAM clock schedule and timing repair on the tree
 # =============================================================================
 
+# Every clock pin keeps a net. In run 011 the tree builder dropped a gate
+# clone that shared its pin location with another, and the block was routed
+# with one channel word unclocked.
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked] > 0} {
+  error "Clock tree: [llength $unclocked] clock pins left without a net, first [lrange $unclocked 0 4]"
+}
+
 # Scan clock balance between the trees, ahead of the port budgets that
 # follow the trees' mean arrivals
 set_propagated_clock [all_clocks]
