@@ -99,19 +99,17 @@ insertion delay from either reference port to its sinks is at most 2.7 ns.
 
 The latest clock arrivals inside the block and the skew, read by the
 block's own tree check (``make clock-tree``) at the slow corner with
-derating on the routed block of run 009, are given in the following table.
-The ``core_clk`` figures miss the limits of 2.7 ns and 0.6 ns, because the
-routed nets of the tree builder's levels extract far slower than their
-estimates (at the tree step the same check read 2.508 ns and 0.385 ns),
-and they are expected to change.
+derating on the routed block of run 011, are given in the following table.
+With the sign-off extraction in place of the flow's, the same check read
+2.574 ns and 0.365 ns for ``core_clk`` from ``clk_pri``.
 
 ============= ===================== ============
 Clock         Latest arrival        Skew
 ============= ===================== ============
-``core_clk``  3.425 ns from clk_pri 1.419 ns
-``core_clk``  3.437 ns from clk_red 1.419 ns
-``pclk``      2.158 ns              0.065 ns
-``dl_clk``    2.370 ns              0.060 ns
+``core_clk``  2.489 ns from clk_pri 0.337 ns
+``core_clk``  2.499 ns from clk_red 0.337 ns
+``pclk``      2.167 ns              0.038 ns
+``dl_clk``    2.446 ns              0.059 ns
 ============= ===================== ============
 
 The insertion delay of each port clock in each mode, as the slow models of

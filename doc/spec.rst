@@ -434,16 +434,17 @@ from the centre of its sinks and about 2.3 mm from the farthest sink
 mux to every flop and SRAM clock pin must be 2.7 ns or less, read at the
 slow corner with the 5% late derate. The budget before derate is therefore
 2.7 / 1.05 = 2.57 ns, taken as 2.55 ns (2.68 ns derated) and split as in the
-following table.
+following table, beside the path to the latest sink of run 011 (routed,
+flow extraction, slow corner).
 
-==================================================================== ==========
-Segment                                                              Budget
-==================================================================== ==========
-Test mux, clock gate and combining stage                             0.60 ns
-Trunk of ``sg13g2_buf_16``, double width and spacing, two levels     0.50 ns
-Distribution, at most eight sinks a buffer                           1.45 ns
-Total before derate                                                  2.55 ns
-==================================================================== ==========
+=================================================================== ======== =========
+Segment                                                             Budget   Run 011
+=================================================================== ======== =========
+Test mux, clock gate and combining stage                            0.60 ns  0.545 ns
+Root and trunk of ``sg13g2_buf_16`` to the tap, six stages          1.25 ns  1.235 ns
+Tree builder levels and gate clone, at most eight sinks a buffer    0.70 ns  0.709 ns
+Total before derate                                                 2.55 ns  2.489 ns
+=================================================================== ======== =========
 
 Clock gates are cloned low in the tree, so that each replaces a buffer level
 instead of adding one. Skew is held to 0.6 ns over the flops and SRAM clock
@@ -451,7 +452,8 @@ pins of ``core_clk`` in PRI and RED. The SRAM clock pins are scheduled about
 0.2 ns early, and never more than 0.40 ns below the latest flop at
 placement, so that they stay inside the skew window with the flops' own
 spread and the growth of skew from placement to extraction (0.06 ns in
-run 010). The early clock
+run 010). In run 011 the window binds, and the routed SRAMs are clocked
+0.04 to 0.13 ns ahead of the mean flop arrival. The early clock
 helps both the SRAM read paths and the SRAM input hold times (up to 1.05 ns
 at the slow corner). The ``pclk`` and ``dl_clk`` trees serve compact regions
 and are held to 0.5 ns of skew.

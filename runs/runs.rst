@@ -23,5 +23,12 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 006    frozen RTL, ECO        GDS, sign-off    -0.954   -13.69   -0.204   0         25     722,690
 007    7259f9f                GDS, ECO stop    -2.289   --       -0.065   0         --     --
 008    duty-balanced tree     ECO reroute      -2.039   --       -0.091   0         --     --
-009    0eac2f7, RC x1.45  GDS, sign-off    -0.013   -0.013   -0.129   0         0      742,510
+009    0eac2f7, RC x1.45      GDS, sign-off    -0.013   -0.013   -0.129   0         0      742,510
+010    region taps            ECO (trial)      --       --       --       0         --     --
+011    47959cd, fd94742       GDS, sign-off*   -0.114   -1.468   -0.018   0         --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
+
+Run 011's sign-off was still running when its session ended (marked *):
+DRC and the other long checks have no figure, and the cell area comes from
+the sign-off's report, which was not written. Run 010 was a trial from run
+009's placed database through the ECO, judged by the tree check.

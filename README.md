@@ -9,33 +9,33 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 009](doc/layout.png)
+![Routed layout, run 011](doc/layout.png)
 
-The picture is the routed block of run 009 after its ECO, made by
-`make final-picture` (`flow/scripts/picture.tcl`).
+The picture is the routed block of run 011 after its ECO, made by
+`flow/scripts/picture.tcl` as `make final-picture` runs it.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is made from the best routed
-database, run 009, at commit b9accfa. Run 009 took the frozen RTL through
-the flow, the ECO and `make signoff` from a clean checkout, and the full
-`signoff run` ran on it in `pri`, `red` and `shift` at every corner. Its
-verdict is **SIGNOFF FAIL** (21 checks passed; crossings, slack and electrical failed on the design, and routing, drc, lvs and parasitics failed only because rows of run 006 stood over items that no longer fail, which are now removed). Every failing item stands in `signoff/pending`
-with its figure and cause, and the own scripts' misses stand there under
-keys without a colon.
+The design is **not signed off**. Release 1.0 is still the one made from
+run 009 at commit b9accfa. Run 011 took the block through the flow, the
+ECO and `make signoff` from a clean checkout (with two later commits pulled
+in before the stages that read them, as its run record says), and the
+session ended while its `signoff run` was still going. Its routed clock
+tree meets insertion and skew for the first time: each tap now serves one
+region between the wide east SRAMs, so the tree's nets no longer route
+round the SRAMs' ends. Run 011 also closed the shift output hold, the
+typical-corner hold, the slew misses and the scan outputs' port buffers.
 
-Closed since run 006: the clock trunk is connected (no open in routing,
-extraction or the layout's netlist), the grid's TopVia1 errors are gone,
-the clock fanout limit is met, the clock-gate enables meet setup, shift
-hold at the scan inputs is repaired, the switching simulation checks 128
-records across the 200 switches with none lost or corrupted, and the
-mutants check passes. The crossings check failed on the PRI gate state, which had no entry
-beside the RED one; the release commit lists it, and the check passes on
-run 009 with the entry. Open: one setup endpoint (-0.013 ns), hold of up to
--0.026 ns at the typical and fast corners and -0.129 ns on shift outputs,
-four slew and capacitance pins, the scan outputs' port buffers, the
-`core_clk` tree's insertion and skew once routed, and the shortest clock
-phase at the sinks.
+Run 011 cannot be released. The tree builder dropped one gate clone that
+the tree script had placed on exactly the point of another, so one
+register group of the channel table has no clock (structure, crossings,
+constrained and the scan shift of chain 2 fail on it). The tree script is
+fixed and the tree step now stops on such a pin, but the block has not
+been rebuilt with the fix. The other open items of run 011 are a PRI setup
+miss of -0.114 ns caused by a hold delay cell that the ECO's fast-corner
+shift session put behind `smp_valid`, one hold endpoint at -0.018 ns at the
+fast corner, one pin at 310 fF, and the mutants (25 of 30). Each stands in
+`signoff/pending`, with the own scripts' misses under keys without a colon.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -47,32 +47,38 @@ SRAM, with the keep-out at x 1,282.56 to 1,711.20 um and y 1,028.16 to
 failing test.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 009 and names the check behind each.
+figures of run 011 (commit 47959cd with fd94742 and the testbench commits
+pulled in, as `runs/011_regions_signoff.rst` says) and names the check
+behind each. A dash marks a check that had not finished when the session
+ended; run 009's figure is given there instead where it has one.
 
-| Target | Limit | Measured (run 009) | Check |
+| Target | Limit | Measured (run 011) | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | **-0.013 ns**, one endpoint | `signoff run`, slack |
-| Setup, slow corner, RED 13.02 ns | slack >= 0 | +3.036 ns | `signoff run`, slack |
-| Setup, slow corner, shift 40 ns | slack >= 0 | +15.793 ns | `signoff run`, slack |
-| Hold at slow and fast, all modes | slack >= 0 | +0.037 ns slow in PRI and RED, +0.008 in shift; **-0.026 ns fast**, **-0.005 ns typical** (twiddle RAM inputs); shift output hold **-0.129 ns** fast | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | **3.425 ns** PRI, **3.437 ns** RED (2.508 ns on the placed tree) | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | **1.419 ns** (0.385 ns on the placed tree) | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.065 ns, 0.060 ns | `make clock-tree` |
-| Static IR drop per rail | <= 2.5% | 0.04% VDD, 0.05% VSS | `signoff run`, ir |
-| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.329 ns or more at every corner; sinks high **4.278 ns** slow, 4.303 typical, **4.296** fast, low 4.327, 4.312, 4.318; clock gates low **4.300** typical | `make switching` |
+| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | **-0.114 ns**, 14 gate-clone enables from `smp_valid` through an ECO hold cell | `signoff run`, slack |
+| Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
+| Hold at slow, typical and fast, all modes | slack >= 0 | met at slow and typical, shift output hold met; **-0.018 ns** at fast, one record RAM input | `signoff run`, slack |
+| `core_clk` insertion from either reference | <= 2.7 ns | 2.489 ns PRI, 2.499 ns RED (2.574 ns with sign-off's extraction) | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.337 ns (0.365 ns with sign-off's extraction) | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.038 ns, 0.059 ns | `make clock-tree` |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | **one pin at 310.3 fF** against 300 fF; the rest met | `signoff run`, electrical |
+| Clocked and constrained registers | every register | **one register group unclocked** (a gate clone lost by the tree builder, fixed in the tree script, not rebuilt) | `signoff run`, structure, crossings, constrained |
+| Static IR drop per rail | <= 2.5% | -- (run 009: 0.04% VDD, 0.05% VSS) | `signoff run`, ir |
+| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.288 ns** slow, 4.312 typical, 4.320 fast; low 4.327, 4.314, 4.322; clock gates low 4.307, 4.303, 4.314 | `make switching` |
 | Records across the 200 switches | none lost or corrupted | 128 of 128 checked at every corner, none lost, corrupted or repeated | `make switching` |
-| Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast | `tools/clock_balance.py` |
+| Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast (run 009, same mux) | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | bench `+test=workload` |
 | Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
-| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 63.9% routed | `make utilisation` |
-| Coverage over all runs | 90% of lines and branches | 98.3% lines, 97.1% branches | `signoff run`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | `signoff run`, mutants |
-| DRC and LVS, no waiver | clean | no error in any deck of the kit (density not checked by the command); LVS clean, SRAMs as black boxes | `signoff run`, drc, lvs |
+| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.2% routed | `make utilisation` |
+| Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30** (83.3%) on the CI run of 815cc21, open | `signoff run`, mutants |
+| Scan shift through every chain | 8 chains | **chain 2 fails** on the unclocked group; 7 of 8 shift | `make scan-shift` |
+| DRC and LVS, no waiver | clean | -- (run 009: no error in any deck, LVS clean) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
-the routed block with its extracted parasitics. Run records are in `runs/`,
-and run 009's is `runs/009_release.rst`.
+the routed block with its extracted parasitics. Run records are in `runs/`;
+run 011's is `runs/011_regions_signoff.rst` and run 009's, the release,
+is `runs/009_release.rst`.
 
 ## Release 1.0
 
@@ -105,9 +111,9 @@ layout checks failing on damaged inputs.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
 on the routed block, builds the hand-off views, runs the own checks, and runs
 the switching simulation and the long bench runs beside `signoff run`. Run
-009 took about one hour to the routed block, one hour for the ECO and its
-reroute, and about two hours for the views, own checks and sign-off, on 8
-threads. The targets behind it can
+011 took about one hour to the routed block and one hour for the ECO and
+its reroute on 8 threads; run 009 took about two hours more for the views,
+own checks and sign-off. The targets behind it can
 be run alone.
 
 | Target | Result |
