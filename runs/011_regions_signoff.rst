@@ -101,6 +101,13 @@ exceptions     pass
 gatesim        fail on the final netlist's workload run (34 seeds after frame 2 against
                33, from every start), the lost clone's register group; the synthesised
                netlist passes
+equiv          fail on the same register group's clock, 5 of 6 items
+macros         pass
+lvs            pass, 16 of 16
+mutants        open, 25 of 30 (the open row)
+rtl            fail on the same register group's clock, and 15 registers undecided with
+               differences elsewhere (``u_alloc.switch_drops_held`` and others), which
+               read the channel table
 =============  =======================================================================
 
 The PRI setup miss runs from ``smp_valid`` to the front-end pipeline gate
@@ -141,7 +148,7 @@ than in the routed tree.
 Not finished
 ============
 
-DRC, LVS, IR drop, power, equivalence, mutants and the remaining sign-off
+DRC, IR drop, power and the remaining sign-off
 checks were still running when the session ended, so they have no figure
 from run 011.
 The long bench runs were not part of run 011's ``make signoff``, whose

@@ -29,7 +29,8 @@ typical-corner hold, the slew misses and the scan outputs' port buffers.
 Run 011 cannot be released. The tree builder dropped one gate clone that
 the tree script had placed on exactly the point of another, so one
 register group of the channel table has no clock (structure, crossings,
-constrained and the scan shift of chain 2 fail on it). The tree script is
+constrained, equivalence, gate-level simulation and the scan shift of
+chain 2 fail on it). The tree script is
 fixed and the tree step now stops on such a pin, but the block has not
 been rebuilt with the fix. The other open items of run 011 are a PRI setup
 miss of -0.114 ns caused by a hold delay cell that the ECO's fast-corner
@@ -71,9 +72,9 @@ ended; run 009's figure is given there instead where it has one.
 | Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
 | Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.2% routed | `make utilisation` |
 | Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30** (83.3%) on the CI run of 815cc21, open | `signoff run`, mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30** (83.3%), open | `signoff run`, mutants |
 | Scan shift through every chain | 8 chains | **chain 2 fails** on the unclocked group; 7 of 8 shift | `make scan-shift` |
-| DRC and LVS, no waiver | clean | -- (run 009: no error in any deck, LVS clean) | `signoff run`, drc, lvs |
+| DRC and LVS, no waiver | clean | LVS clean; DRC -- (run 009: no error in any deck) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
 the routed block with its extracted parasitics. Run records are in `runs/`;
