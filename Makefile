@@ -252,18 +252,20 @@ long-run-%:
 # -----------------------------------------------------------------------------
 # The whole block from a clean checkout to GDS, the hand-off views, the own
 # checks and the sign-off command. Every step runs even when one misses. The
-# switching simulation reads the views' extraction of the final block and
-# runs beside the sign-off command.
+# sign-off command starts once the ECO is done and runs beside the views and
+# the own checks (its log is build/signoff.log); the switching simulation
+# reads the views' extraction of the final block.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco || exit 1; \
+	signoff run $(CONFIG) -j $(CORES) --record > build/signoff.log 2>&1 & signoff=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 switching SWITCH_PARASITICS=$(VIEW_PARASITICS) > build/switching.log 2>&1 & \
 	switching=$$!; \
 	$(MAKE) --no-print-directory long-runs > build/long_runs.log 2>&1 & long_runs=$$!; \
-	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
+	wait $$signoff || status=1; cat build/signoff.log; \
 	wait $$switching || status=1; \
 	cat build/switching.log; \
 	wait $$long_runs || status=1; cat build/long_runs.log; \

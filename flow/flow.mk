@@ -92,7 +92,11 @@ $(FLOW_WORK)/final.done: $(FLOW_WORK)/route.done
 # Its result, the eco variant, is the one signed off. The extraction's
 # verdict also judges the open items, so only its SPEF files are required.
 ECO_PARASITICS = build/signoff/base_parasitics
-ECO_MODES      = pri red shift
+# PRI comes last: its session with both corners repairs setup at the slow
+# corner after the other modes' fast-corner hold cells (run 011: the shift
+# session's delay cell behind smp_valid left PRI setup at -0.114 ns, since
+# that session sees neither PRI nor the slow corner)
+ECO_MODES      = shift red pri
 FLOW_ECO_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_parasitics.tcl eco_mode.tcl eco_route.tcl) \
                   $(wildcard constraints/*.sdc)
 ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_PARASITICS=$(abspath $(ECO_PARASITICS))/parasitics
