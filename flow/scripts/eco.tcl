@@ -23,6 +23,41 @@ remove_fillers
 
 # Run 009's reroute left four pins up to 6% over the slew limit
 repair_design -slew_margin 20 -cap_margin 20
+
+# Capacitance left by repair_design
+# The resizer judges a net that it would buffer by its Steiner estimate, so
+# a routed net that detours stays over the limit (seconds[11] in run 011,
+# 310 fF against 300). Each such driver gets a buffer beside it for all of
+# its loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set names {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend names $name
+  }
+}
+if {[sta::max_capacitance_violation_count] > 0 && [llength $names] == 0} {
+  error "ECO: capacitance violations reported but none parsed"
+}
+set split 0
+foreach name [lsort -unique $names] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ECO: capacitance violator $name is not one pin"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set driver [sta::sta_to_db_pin $pin]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name cap_split_$split -net_name cap_split_${split}_net
+  incr split
+}
+puts "ECO: $split capacitance splits"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.05
 detailed_placement
