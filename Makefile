@@ -230,9 +230,11 @@ $(LONG_BENCH): $(LONG_SOURCES) $(LONG_DIR)/cells.v design.json
 long-runs: $(LONG_BENCH)
 	@$(MAKE) --no-print-directory -k -j $(LONG_JOBS) $(addprefix long-run-,$(LONG_RUNS))
 
-# An unknown run and a run cut by its time-out must both fail
+# An unknown run and a run cut by its time-out must both fail, and
+# red_timing must fail on RTL without the dump restart at a switch
 long-runs-negative: $(LONG_BENCH)
 	tests/cases/long_runs_bad.sh $(LONG_DIR)
+	tests/cases/dump_restart_removed.sh $(LONG_DIR)/dump_restart
 
 long-run-%:
 	@log=$(LONG_DIR)/$*.log; start=$$(date +%s); \

@@ -106,7 +106,8 @@
       "+test=pps",
       "+test=lock",
       "+test=trace",
-      "+test=reseed"
+      "+test=reseed",
+      "+test=red_timing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,7 +35,8 @@ chosen one, and otherwise by the case it must contain.
      - Inverting combining stage chosen so that the summed fall-minus-rise
        delay of the mux path is within 15 ps at every corner, checked from
        Liberty before layout. Floor held at the mux output, sinks reported.
-       The chip supplies ``clk_pri`` at 50 +/- 0.25% duty.
+       The chip supplies ``clk_pri`` at 50 +/- 0.25% duty, tightened to
+       +/- 0.1% by the budget split of the specification (Glitch-free mux).
      - ``tools/clock_balance.py`` (fails on a plain OR chain), switching
        simulation on the final netlist at every corner
    * - R2

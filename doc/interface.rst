@@ -23,7 +23,7 @@ Side        Port                  Dir   Bits  Clock          Budget
 West        ``smp_i``             in    12    ``core_clk``   input 3.5 ns in PRI, 5.2 ns in RED
 West        ``smp_q``             in    12    ``core_clk``   input 3.5 ns in PRI, 5.2 ns in RED
 West        ``smp_valid``         in    1     ``core_clk``   input 3.5 ns in PRI, 5.2 ns in RED
-North       ``clk_pri``           in    1     clock          duty 50 +/- 0.25%
+North       ``clk_pri``           in    1     clock          duty 50 +/- 0.1%  
 North       ``clk_red``           in    1     clock          duty 34% to 66%
 North       ``rst_n``             in    1     asynchronous   minimum length in section 9
 North       ``pclk``              in    1     clock

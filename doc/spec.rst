@@ -594,10 +594,11 @@ detection and demodulation at the input level of section 10 at the true bit
 rate. The self-checking testbench is written from this specification by an
 engineer other than the RTL author. It has at most twelve listed runs,
 selected by ``+test=``, each under the bench's limit of 40 seconds a run.
-Together the seven runs took 57 seconds in the sign-off bench
-(``signoff run --only lock,design,bench,coverage``), over the 40 seconds
-that sign-off advises for the whole list, so its gate-level and mutant runs
-are slower. The runs are listed in the following table.
+Together the eight runs took 53 seconds in the sign-off bench
+(``signoff run --only bench,coverage``), of which ``+test=red_timing`` took
+3.6 seconds. This is over the 40 seconds that sign-off advises for the whole
+list, so its gate-level and mutant runs are slower. The runs are listed in
+the following table.
 
 ================================== ===================================================================
 Run                                Covers
@@ -614,6 +615,8 @@ Run                                Covers
                                    every record field but the start time equal to the model's
 ``+test=reseed``                   a channel released for lost lock and seeded again within one
                                    sweep, the new burst's record from that channel
+``+test=red_timing``               RED samples whose data come at the end of the input budget
+                                   with ``clk_red`` at 34% duty, and the dump phase after a switch
 switching                          100 switches each way at random phase within 40,000 cycles,
                                    every record checked, bursts ending just before a switch
 resets                             each reset alone in mid-traffic, the downlink resets at every beat
@@ -652,11 +655,23 @@ Run                                         Covers                              
                                             each mode with a switch between them
 =========================================== ============================================================ ==========
 
-The listed runs dump one sample, and ``+test=lock`` two. The restart of the
-dump counter at a switch moves only the phase of the dumps. No channel is
-updated across a switch, because the switch releases every channel that is
-not record-pending and the detector seeds none for a frame, so no run can
-show the restart at the ports.
+The listed runs dump one sample, and ``+test=lock`` and ``+test=red_timing``
+two. No channel is updated across a switch, because the switch releases
+every channel that is not record-pending and the detector seeds none for a
+frame. The restart of the dump counter at a switch is still seen at the
+ports, because it fixes the samples in which a channel seeded after the
+switch ends its dumps. ``+test=red_timing`` leaves the counter at 1 before
+the switch, and the sync-loss release of a tone seeded after it must fall in
+an odd sample, counting the first sample after the switch as 0. A copy of
+the RTL without the restart fails this check
+(``tests/cases/dump_restart_removed.sh``).
+
+The other runs drive every sample input 1 ns after the reference edge, where
+a capture half a cycle late takes the same sample as one at the edge.
+``+test=red_timing`` raises the strobe 1 ns after the edge, sets the data at
+the end of the RED input budget (Harebell-SBP interface, section 1.1) and
+clears them after the strobe cycle. With ``clk_red`` high for 34% of its
+period, only a capture at the rising edge then sees the data.
 
 The project's own scripts cover what sign-off does not measure: the switching
 simulation on the final netlist with layout delays at every corner,
@@ -665,18 +680,21 @@ at the sinks, scan shift through every chain, a four-state reset simulation,
 insertion delay and skew per mode and clock, utilisation, and the floorplan
 and scan check in CI.
 
-Four of the thirty mutants drawn over all modules survive the runs, and each
-changes no port under any input that this specification allows. A stuck-high
-``candidate_ready`` at the allocator's first stage is never seen, because
-peaks are at least two bins (six search cycles) apart and a candidate leaves
-the stages in four or five cycles, so the candidate FIFO never holds two. The
-second free channel of a group is offered only when ``pending_valid``
-restores a channel in a decision cycle. That happens only within eleven
-cycles after a mode switch, and no candidate is decided within a frame of a
-switch. A sample taken in the ``mode_switch`` cycle reaches no channel,
-because every channel that could use it is released in that cycle. The RED
-gate enable under ``scan_mode`` changes nothing, because both gates then
-carry ``scan_clk``.
+The sign-off mutants run on these eight runs (``signoff run --only
+mutants``) caught 26 of the thirty mutants drawn over all modules and 16 of
+the twenty drawn in control logic. The inversion of ``clk_red`` at the RED
+test mux is caught by ``+test=red_timing`` alone. The four survivors of the
+thirty each change no port under any input that this specification allows. A
+stuck-high ``candidate_ready`` at the allocator's first stage is never seen,
+because peaks are at least two bins (six search cycles) apart and a
+candidate leaves the stages in four or five cycles, so the candidate FIFO
+never holds two. The second free channel of a group is offered only when
+``pending_valid`` restores a channel in a decision cycle. That happens only
+within eleven cycles after a mode switch, and no candidate is decided within
+a frame of a switch. A sample taken in the ``mode_switch`` cycle reaches no
+channel, because every channel that could use it is released in that cycle.
+The RED gate enable under ``scan_mode`` changes nothing, because both gates
+then carry ``scan_clk``.
 
 11.1 Own Checks
 ===============

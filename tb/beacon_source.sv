@@ -28,6 +28,7 @@ module beacon_source
   real          red_period;
   real          noise_sigma;
   real          dc_offset;
+  real          data_ns;
   random_source noise;
 
   // Recorded samples, played in place of the bursts once loaded
@@ -119,6 +120,7 @@ module beacon_source
     red_period     = 13.02;
     noise_sigma    = 0.0;
     dc_offset      = 0.0;
+    data_ns        = DRIVE_NS;
     sample_count   = 0;
     clipped        = 0;
     trace_position = 0;
@@ -133,6 +135,7 @@ module beacon_source
     real     period;
     int      interval;
     realtime edge_time;
+    bit      late;
 
     #1;
     forever begin
@@ -145,14 +148,25 @@ module beacon_source
       if (hold) begin
         #(period / 2.0);
       end else begin
+        late = data_ns > DRIVE_NS;
         #(DRIVE_NS);
-        make_sample(edge_time);
+        if (!late) make_sample(edge_time);
         smp_valid       = 1'b1;
         sample_count    = sample_count + 1;
         last_strobe     = edge_time;
+        // Late data follow the strobe and are zero outside its cycle, where
+        // the interface leaves them undefined
+        if (late) begin
+          #(data_ns - DRIVE_NS);
+          make_sample(edge_time);
+        end
         reference_edge(red);
         #(DRIVE_NS);
         smp_valid = 1'b0;
+        if (late) begin
+          smp_i = '0;
+          smp_q = '0;
+        end
         #((interval - 1) * period - DRIVE_NS - period / 2.0);
       end
     end

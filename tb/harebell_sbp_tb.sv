@@ -23,6 +23,7 @@ module harebell_sbp_tb;
 
   real  pri_period;
   real  red_period;
+  real  red_high;
   bit   clocks_ready = 1'b0;
   bit   red_running;
   bit   pri_running;
@@ -55,7 +56,7 @@ module harebell_sbp_tb;
     wait (clocks_ready);
     #(red_phase);
     forever begin
-      #(red_period / 2.0);
+      #(clk_red ? red_high * red_period : (1.0 - red_high) * red_period);
       if (red_running) clk_red = ~clk_red;
     end
   end
@@ -1416,6 +1417,75 @@ module harebell_sbp_tb;
   endtask
 
   // ===========================================================================
+  // Run: RED sample timing and the dump phase after a switch
+  // ===========================================================================
+  // clk_red is high for 34% of its period, the least that its port allows.
+  // RED strobes rise 1 ns after the edge and their data at 5.2 ns, the end
+  // of the RED input budget. A capture before the next rising edge would
+  // take only zero data, and the tone sent here must be seeded in the first
+  // RED frame.
+  //
+  // Dumps are two samples long in both modes, and one PRI sample before the
+  // switch leaves the dump counter at 1. The switch restarts it, so dumps end
+  // in the odd RED samples, counting the first as 0. The tone never reaches
+  // frame sync, and its channel is released for sync loss at the end of a
+  // half-bit, which is always a dump. SYNC_LOSS_COUNT is read once a sample,
+  // after the sweep, to find the sample of the release.
+  localparam real RED_HIGH         = 0.34;
+  localparam real RED_DATA_NS      = 5.2;
+  localparam int  PHASE_DECIMATION = 2;
+  localparam int  PHASE_TIMEOUT    = 8;
+  localparam real PHASE_BIN        = -77.3;
+
+  task automatic run_red_timing();
+    longint first;
+    longint last_read;
+    longint released;
+    int     losses;
+
+    settings.decimation_pri = PHASE_DECIMATION;
+    settings.decimation_red = PHASE_DECIMATION;
+    settings.sync_timeout   = PHASE_TIMEOUT;
+    source.noise_sigma      = 20.0;
+    bring_up();
+
+    // One PRI sample, then the switch
+    release_samples(first);
+    source.hold = 1'b1;
+    #((4 * channels + 9) * pri_period);
+    switch_mode(1'b1);
+
+    source.data_ns = RED_DATA_NS;
+    release_samples(first);
+    launch(make_tone(PHASE_BIN, 150.0, first + 1));
+    wait_sample(decided(first, 0));
+    expect_count(REG_CANDIDATE_COUNT, 1, "CANDIDATE_COUNT after the RED frame");
+    expect_count(REG_SEED_COUNT, 1, "SEED_COUNT after the RED frame");
+    expect_active(1);
+
+    // Sample of the sync-loss release
+    released  = -1;
+    last_read = decided(first, 0) + 2 * PHASE_DECIMATION * settings.half_red * PHASE_TIMEOUT;
+    for (longint sample = decided(first, 0) + 1; sample <= last_read && released < 0; sample++) begin
+      wait_sample(sample);
+      #((4 * channels + 9) * red_period);
+      read_counter(REG_SYNC_LOSS_COUNT, losses);
+      if (apb.last_complete > strobe_time(sample + 1))
+        fail($sformatf("SYNC_LOSS_COUNT read in RED sample %0d ended after the next strobe", sample - first));
+      if (losses != 0) released = sample;
+    end
+    if (released < 0) begin
+      fail("the tone's channel was not released for sync loss");
+    end else begin
+      note($sformatf("sync loss in RED sample %0d", released - first));
+      if ((released - first) % PHASE_DECIMATION != PHASE_DECIMATION - 1)
+        fail($sformatf("sync loss in RED sample %0d, where no dump ends after the restart", released - first));
+    end
+    expect_count(REG_SYNC_LOSS_COUNT, 1, "SYNC_LOSS_COUNT");
+    expect_active(0);
+  endtask
+
+  // ===========================================================================
   // Run: recorded trace against the reference model
   // ===========================================================================
   // Three short bursts in noise are played from a file that also holds the
@@ -2010,6 +2080,7 @@ module harebell_sbp_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", pri_period)) pri_period = 8.68;
     red_period = RED_NOMINAL * RED_SKEW;
+    red_high   = test == "red_timing" ? RED_HIGH : 0.5;
 
     random            = new(seed);
     failures          = 0;
@@ -2043,6 +2114,7 @@ module harebell_sbp_tb;
       "lock":       watchdog_ns = 8.0e6;
       "trace":      watchdog_ns = 6.0e6;
       "reseed":     watchdog_ns = 8.0e6;
+      "red_timing": watchdog_ns = 4.0e6;
       "pps_second": watchdog_ns = 0.6e9;
       "decimation": watchdog_ns = 0.1e9;
       default:      watchdog_ns = 1.0e9;
@@ -2058,6 +2130,7 @@ module harebell_sbp_tb;
       "lock":       run_lock();
       "trace":      run_trace();
       "reseed":     run_reseed();
+      "red_timing": run_red_timing();
       "store":      run_store();
       "pps_second": run_pps_second();
       "decimation": run_decimation();
