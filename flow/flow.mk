@@ -118,8 +118,10 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash $(FLOW_WORK)/final.done
 	    CORNERS=fast ECO_MODE=$$mode ECO_INPUT=6_eco_$$mode.odb ECO_OUTPUT=6_eco_$${mode}_fast.odb || exit 1; \
 	  input=6_eco_$${mode}_fast.odb; \
 	done
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_mode.tcl RUN_LOG_NAME_STEM=6_eco_pri_slow \
+	  CORNERS=slow ECO_MODE=pri ECO_INPUT=6_eco_$(lastword $(ECO_MODES))_fast.odb ECO_OUTPUT=6_eco_pri_slow.odb
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_INPUT=6_eco_$(lastword $(ECO_MODES))_fast.odb
+	  ECO_INPUT=6_eco_pri_slow.odb
 	$(ECO_MAKE) do-6_report
 	$(ECO_MAKE) do-gds
 	touch $@

@@ -27,28 +27,35 @@ repair_design -slew_margin 20 -cap_margin 20
 # Capacitance left by repair_design
 # The resizer judges a net that it would buffer by its Steiner estimate, so
 # a routed net that detours stays over the limit (seconds[11] in run 011,
-# 310 fF against 300). Each such driver gets a buffer beside it for all of
-# its loads.
+# 310 fF against 300), and the reroute after the ECO adds a few percent
+# (time_word[25] in run 012, 300 fF before it and 303 fF after). Each
+# driver above 90% of its limit on the extraction gets a buffer beside it
+# for all of its loads.
 sta::redirect_string_begin
-report_check_types -max_capacitance -violators
+report_check_types -max_capacitance -max_count 1000 -digits 4
 set report [sta::redirect_string_end]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set names {}
+set rows  0
 foreach line [split $report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit cap]} continue
+  incr rows
+  if {$cap > 0.9 * $limit} {
     lappend names $name
   }
 }
-if {[sta::max_capacitance_violation_count] > 0 && [llength $names] == 0} {
-  error "ECO: capacitance violations reported but none parsed"
+if {$rows == 0} {
+  error "ECO: no capacitance check parsed"
 }
 set split 0
 foreach name [lsort -unique $names] {
+  if {[llength [get_ports -quiet $name]] > 0} continue
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
-    error "ECO: capacitance violator $name is not one pin"
+    error "ECO: capacitance driver $name is not one pin"
   }
+  if {[sta::is_clock $pin]} continue
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   set driver [sta::sta_to_db_pin $pin]
   lassign [$driver getAvgXY] found x y

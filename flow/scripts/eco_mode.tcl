@@ -34,59 +34,70 @@ report_worst_slack -min -digits 3
 # A session with both corners mixes their clock latencies, and read hold at
 # the twiddle RAM inputs 0.09 ns better than the fast corner alone (run 010).
 # The session with the fast corner alone therefore repairs hold again, where
-# setup at the slow corner is not seen. Its misses are few and short.
-if {[llength $::env(CORNERS)] > 1} {
+# setup at the slow corner is not seen. Its misses are few and short. The
+# last session has the slow corner alone and repairs PRI setup only, since
+# the session with both corners read the port paths at least 0.27 ns better
+# than sign-off did (run 012, smp_valid to the front-end gate enables).
+set corners $::env(CORNERS)
+if {"slow" in $corners} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
 
 # -----------------------------------------------------------------------------
 # Hold at ports
 # -----------------------------------------------------------------------------
-# The resizer leaves hold misses on pins that a port drives directly (the
-# scan inputs into the first flop of each chain, -0.48 ns in shift on run
-# 009). Each such pin gets a delay cell of its own, round by round, until
-# it meets hold with the same margin.
-#
-# With both corners loaded, the mean clock arrival that the shift budgets
-# refer to mixes the corners, and the session read no output hold miss
-# where sign-off read -0.129 ns at fast on run 009 (dl_data, APB read data).
-# A session with the fast corner alone reads it, and there the port buffer
-# of each such output gets a delay cell ahead of it.
-set block      [ord::get_db_block]
-set delay_cell sg13g2_dlygate4sd3_1
-set inserted   0
-for {set round 0} {$round < 4} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_full_name [get_property $path startpoint]]
-    set end   [get_full_name [get_property $path endpoint]]
-    if {[llength [get_ports -quiet $start]] > 0} {
-      lappend pins $end
-    } elseif {[$block findBTerm $end] ne "NULL"} {
-      foreach driver [[[$block findBTerm $end] getNet] getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set buffer [$driver getInst]
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend pins "[$buffer getName]/[[$iterm getMTerm] getName]"
+if {"fast" in $corners} {
+  # The resizer leaves hold misses on pins that a port drives directly (the
+  # scan inputs into the first flop of each chain, -0.48 ns in shift on run
+  # 009). Each such pin gets a delay cell of its own, round by round, until
+  # it meets hold with the same margin. This comes ahead of the resizer's own
+  # hold repair, which in run 012 put one 0.617 ns delay cell behind
+  # smp_valid for a shift hold miss at fast and so delayed the port's PRI
+  # paths to the front-end gate enables as well (-0.205 ns at slow).
+  #
+  # With both corners loaded, the mean clock arrival that the shift budgets
+  # refer to mixes the corners, and the session read no output hold miss
+  # where sign-off read -0.129 ns at fast on run 009 (dl_data, APB read data).
+  # A session with the fast corner alone reads it, and there the port buffer
+  # of each such output gets a delay cell ahead of it.
+  set block      [ord::get_db_block]
+  set delay_cell sg13g2_dlygate4sd3_1
+  set inserted   0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 1000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end   [get_full_name [get_property $path endpoint]]
+      if {[llength [get_ports -quiet $start]] > 0} {
+        lappend pins $end
+      } elseif {[$block findBTerm $end] ne "NULL"} {
+        foreach driver [[[$block findBTerm $end] getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set buffer [$driver getInst]
+          foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend pins "[$buffer getName]/[[$iterm getMTerm] getName]"
+            }
           }
         }
       }
     }
-  }
-  if {[llength $pins] == 0} break
+    if {[llength $pins] == 0} break
 
-  foreach pin [lsort -unique $pins] {
-    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name port_hold_$inserted -net_name port_hold_${inserted}_net
-    incr inserted
+    foreach pin [lsort -unique $pins] {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_hold_$inserted -net_name port_hold_${inserted}_net
+      incr inserted
+    }
   }
+  puts "ECO: $inserted delay cells at ports, corners $::env(CORNERS)"
+
+  repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
 }
-puts "ECO: $inserted delay cells at ports, corners $::env(CORNERS)"
+
 detailed_placement
 check_placement
 
