@@ -26,6 +26,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 009    0eac2f7, RC x1.45      GDS, sign-off    -0.013   -0.013   -0.129   0         0      742,510
 010    region taps            ECO (trial)      --       --       --       0         --     --
 011    47959cd, fd94742       GDS, sign-off*   -0.114   -1.468   -0.018   0         --     --
+012    284088e, 77f0ed6       GDS, sign-off    -0.205   -2.93    +0.020   0         0      749,060
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked *):

@@ -9,33 +9,32 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 011](doc/layout.png)
+![Routed layout, run 012](doc/layout.png)
 
-The picture is the routed block of run 011 after its ECO, made by
+The picture is the routed block of run 012 after its ECO, made by
 `flow/scripts/picture.tcl` as `make final-picture` runs it.
 
 ## Status
 
 The design is **not signed off**. Release 1.0 is still the one made from
-run 009 at commit b9accfa. Run 011 took the block through the flow, the
-ECO and `make signoff` from a clean checkout (with two later commits pulled
-in before the stages that read them, as its run record says), and the
-session ended while its `signoff run` was still going. Its routed clock
-tree meets insertion and skew for the first time: each tap now serves one
-region between the wide east SRAMs, so the tree's nets no longer route
-round the SRAMs' ends. Run 011 also closed the shift output hold, the
-typical-corner hold, the slew misses and the scan outputs' port buffers.
+run 009 at commit b9accfa. Run 012 took the block from a clean checkout
+through the flow, the ECO and `make signoff` (with one testbench and
+document commit pulled in before the ECO, as its run record says), and its
+sign-off command ended with SIGNOFF FAIL on two of the 28 checks that
+applied: slack and electrical. The other 26 passed, among them structure,
+crossings, equivalence, LVS, DRC, IR drop, gate-level simulation and the
+mutants (26 of 30). The routed clock tree meets insertion and skew, every
+scan chain shifts, and the switching simulation lost no record.
 
-Run 011 cannot be released. The tree builder dropped one gate clone that
-the tree script had placed on exactly the point of another, so one
-register group of the channel table has no clock (structure, crossings,
-constrained, equivalence, gate-level simulation and the scan shift of
-chain 2 fail on it). The tree script is
-fixed and the tree step now stops on such a pin, but the block has not
-been rebuilt with the fix. The other open items of run 011 are a PRI setup
-miss of -0.114 ns caused by a hold delay cell that the ECO's fast-corner
-shift session put behind `smp_valid`, one hold endpoint at -0.018 ns at the
-fast corner, one pin at 310 fF, and the mutants (25 of 30). Each stands in
+The two failures are a PRI setup miss of -0.205 ns at slow on 18 enables
+of the front-end gate clones, behind a hold delay cell that the ECO's shift
+session put on the `smp_valid` input, and two pins a few percent over their
+capacitance limit after the ECO's reroute. The own switching check still
+finds a sink high phase of 4.289 ns at slow against 4.3 ns. The ECO scripts
+after run 012 carry the fixes for the first two (port hold cells at the
+endpoints, a PRI session with the slow corner alone, and a 90% capacitance
+rule); they were tried on run 012's database as its run record says, and
+the block has not been rebuilt with them. Each miss stands in
 `signoff/pending`, with the own scripts' misses under keys without a colon.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
@@ -48,37 +47,35 @@ SRAM, with the keep-out at x 1,282.56 to 1,711.20 um and y 1,028.16 to
 failing test.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 011 (commit 47959cd with fd94742 and the testbench commits
-pulled in, as `runs/011_regions_signoff.rst` says) and names the check
-behind each. A dash marks a check that had not finished when the session
-ended; run 009's figure is given there instead where it has one.
+figures of run 012 (commit 284088e with 77f0ed6 pulled in, as
+`runs/012_eco_order.rst` says) and names the check behind each.
 
-| Target | Limit | Measured (run 011) | Check |
+| Target | Limit | Measured (run 012) | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | **-0.114 ns**, 14 gate-clone enables from `smp_valid` through an ECO hold cell | `signoff run`, slack |
+| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | **-0.205 ns**, 18 gate-clone enables from `smp_valid` through an ECO hold cell | `signoff run`, slack |
 | Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
-| Hold at slow, typical and fast, all modes | slack >= 0 | met at slow and typical, shift output hold met; **-0.018 ns** at fast, one record RAM input | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | 2.489 ns PRI, 2.499 ns RED (2.574 ns with sign-off's extraction) | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.337 ns (0.365 ns with sign-off's extraction) | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.038 ns, 0.059 ns | `make clock-tree` |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | **one pin at 310.3 fF** against 300 fF; the rest met | `signoff run`, electrical |
-| Clocked and constrained registers | every register | **one register group unclocked** (a gate clone lost by the tree builder, fixed in the tree script, not rebuilt) | `signoff run`, structure, crossings, constrained |
-| Static IR drop per rail | <= 2.5% | -- (run 009: 0.04% VDD, 0.05% VSS) | `signoff run`, ir |
-| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.288 ns** slow, 4.312 typical, 4.320 fast; low 4.327, 4.314, 4.322; clock gates low 4.307, 4.303, 4.314 | `make switching` |
+| Hold at slow, typical and fast, all modes | slack >= 0 | met | `signoff run`, slack |
+| `core_clk` insertion from either reference | <= 2.7 ns | 2.505 ns PRI, 2.512 ns RED | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.358 ns | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.043 ns, 0.064 ns | `make clock-tree` |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | **two pins** at 303.1 fF against 300 fF and 65.75 fF against 64 fF; the rest met | `signoff run`, electrical |
+| Clocked and constrained registers | every register | met | `signoff run`, structure, crossings, constrained |
+| Static IR drop per rail | <= 2.5% | met | `signoff run`, ir |
+| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.289 ns** slow, 4.312 typical, 4.317 fast; low 4.331, 4.313, 4.322; clock gates low 4.310, 4.302, 4.314 | `make switching` |
 | Records across the 200 switches | none lost or corrupted | 128 of 128 checked at every corner, none lost, corrupted or repeated | `make switching` |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast (run 009, same mux) | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | bench `+test=workload` |
 | Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
-| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.2% routed | `make utilisation` |
+| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.2% in the layout | `make utilisation` |
 | Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30** (83.3%), open | `signoff run`, mutants |
-| Scan shift through every chain | 8 chains | **chain 2 fails** on the unclocked group; 7 of 8 shift | `make scan-shift` |
-| DRC and LVS, no waiver | clean | LVS clean; DRC -- (run 009: no error in any deck) | `signoff run`, drc, lvs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff run`, mutants |
+| Scan shift through every chain | 8 chains | 8 of 8 shift (5,369 flops) | `make scan-shift` |
+| DRC and LVS, no waiver | clean | clean, no waiver (DRC 3 of 3 decks, LVS 16 of 16) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
-the routed block with its extracted parasitics. Run records are in `runs/`;
-run 011's is `runs/011_regions_signoff.rst` and run 009's, the release,
+the routed block with the sign-off extraction. Run records are in `runs/`;
+run 012's is `runs/012_eco_order.rst` and run 009's, the release,
 is `runs/009_release.rst`.
 
 ## Release 1.0
@@ -112,10 +109,10 @@ layout checks failing on damaged inputs.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
 on the routed block, builds the hand-off views, runs the own checks, and runs
 the switching simulation and the long bench runs beside `signoff run`. Run
-011 took about one hour to the routed block and one hour for the ECO and
-its reroute on 8 threads; run 009 took about two hours more for the views,
-own checks and sign-off. The targets behind it can
-be run alone.
+012 took about 1.3 hours to the routed block, one hour for the ECO and its
+reroute, and 1.8 hours for the sign-off command, beside which the views,
+the own checks and the long runs finished, on 8 threads. The targets behind
+it can be run alone.
 
 | Target | Result |
 |---|---|
