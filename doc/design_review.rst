@@ -320,3 +320,15 @@ the clock tree carry the fixes.
      - Each mode is repaired again in a session with the fast corner
        alone, for hold and for port hold.
      - ``signoff run``, slack
+   * - L11
+     - Hold cells on a shared input. The resizer's hold repair in the shift
+       session with the fast corner alone put one 0.617 ns delay cell
+       ahead of the ``smp_valid`` input buffer, which delayed the port's
+       PRI paths to the front-end gate enables as well, and the PRI session
+       with both corners did not see them miss (-0.205 ns at slow in
+       sign-off, run 012).
+     - high
+     - Port misses get delay cells at their endpoint pins ahead of the
+       resizer's hold repair, and a last session repairs PRI setup with the
+       slow corner alone. Trial on run 012's block: +0.038 ns.
+     - ``signoff run``, slack
