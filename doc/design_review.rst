@@ -332,3 +332,13 @@ the clock tree carry the fixes.
        resizer's hold repair, and a last session repairs PRI setup with the
        slow corner alone. Trial on run 012's block: +0.038 ns.
      - ``signoff run``, slack
+   * - L12
+     - Reroute drift at the SRAM pins. The full reroute after the ECO took
+       0.063 and 0.078 ns of hold from the record RAM's ``A_DIN[35]``
+       (run 011, run 012 trial), and moved the message RAM's
+       ``A_DOUT[61]`` from 78% to 103% of its 64 fF limit (run 012).
+     - medium
+     - SRAM inputs under 0.14 ns of hold get a delay cell in the sessions
+       with the fast corner, and SRAM outputs above 70% of their limit get
+       a buffer. Trial on run 012's block: hold +0.068 ns.
+     - ``signoff run``, slack and electrical

@@ -226,3 +226,27 @@ sessions read +0.060 ns before the reroute, so the reroute costs this
 record RAM input 0.063 to 0.078 ns. It is left for the next run; a larger
 hold margin at the SRAM data inputs in the fast-corner sessions is the
 likely answer. The 177 delay cells at ports take about 2,900 um2.
+
+A second trial
+==============
+
+A second trial ran the same way with two more changes: the capacitance
+split at 90% of the limit, and a delay cell at each SRAM input pin under
+0.14 ns of hold in the sessions that load the fast corner. The split chose
+five drivers after ``repair_design``. The shift session with both corners
+put 108 delay cells at port endpoints and 181 at SRAM inputs, and the
+other sessions none. The reroute ended with no violation and no antenna
+error.
+
+``signoff run --only parasitics,electrical,slack`` on the result read
+setup +0.078 ns and hold +0.068 ns, with every timing item met in every mode
+and corner. One pin was left over its limit::
+
+    fail capacitance/pri/slow_1p08V_125C: 1 pins over; worst
+         u_demod.u_message_ram.g_256x64.u_macro/A_DOUT[61] 64.7 fF (at most 64)
+
+That RAM output read 78% of its limit on the extraction before the ECO. The
+split now takes SRAM outputs above 70%, and on run 012's block before the
+ECO it then also chose ``A_DOUT[61]`` and ``A_DOUT[43]``; this last change
+has not been through a trial with a reroute. The 289 delay cells of the
+second trial take about 4,700 um2.

@@ -30,7 +30,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # 310 fF against 300), and the reroute after the ECO adds a few percent
 # (time_word[25] in run 012, 300 fF before it and 303 fF after). Each
 # driver above 90% of its limit on the extraction gets a buffer beside it
-# for all of its loads.
+# for all of its loads. An SRAM output takes 70%, because the message RAM's
+# A_DOUT[61] went from 78% to 103% of its 64 fF in run 012.
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_count 1000 -digits 4
 set report [sta::redirect_string_end]
@@ -41,7 +42,12 @@ set rows  0
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit cap]} continue
   incr rows
-  if {$cap > 0.9 * $limit} {
+  set pin [get_pins -quiet $name]
+  set share 0.9
+  if {[llength $pin] == 1 && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set share 0.7
+  }
+  if {$cap > $share * $limit} {
     lappend names $name
   }
 }

@@ -98,6 +98,37 @@ if {"fast" in $corners} {
   repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
 }
 
+# -----------------------------------------------------------------------------
+# Hold at SRAM inputs
+# -----------------------------------------------------------------------------
+# The reroute after this step took 0.063 and 0.078 ns of hold from the record
+# RAM's A_DIN[35] (the run 012 trial and run 011, +0.060 ns in the ECO), so
+# an SRAM input under 0.14 ns at fast gets a delay cell of its own.
+if {"fast" in $corners} {
+  set sram_inserted 0
+  for {set round 0} {$round < 2} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.14 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_pins -quiet [get_full_name [get_property $path endpoint]]]
+      if {[llength $pin] != 1} continue
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    if {[llength $pins] == 0} break
+
+    foreach pin [lsort -unique $pins] {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_hold_$sram_inserted -net_name sram_hold_${sram_inserted}_net
+      incr sram_inserted
+    }
+  }
+  puts "ECO: $sram_inserted delay cells at SRAM inputs, corners $::env(CORNERS)"
+}
+
 detailed_placement
 check_placement
 

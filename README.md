@@ -32,9 +32,11 @@ session put on the `smp_valid` input, and two pins a few percent over their
 capacitance limit after the ECO's reroute. The own switching check still
 finds a sink high phase of 4.289 ns at slow against 4.3 ns. The ECO scripts
 after run 012 carry the fixes for the first two (port hold cells at the
-endpoints, a PRI session with the slow corner alone, and a 90% capacitance
-rule); they were tried on run 012's database as its run record says, and
-the block has not been rebuilt with them. Each miss stands in
+endpoints, hold cells at SRAM inputs, a PRI session with the slow corner
+alone, and a capacitance rule with a margin). An ECO trial on a copy of run
+012's routed block met every timing item (setup +0.078 ns, hold +0.068 ns)
+and left one SRAM output 1% over its capacitance limit, which the last
+change to the rule takes; the block has not been rebuilt with them. Each miss stands in
 `signoff/pending`, with the own scripts' misses under keys without a colon.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
