@@ -14,10 +14,12 @@ set ::dbu   [$::block getDbUnitsPerMicron]
 # that the tree keeps the reference's duty cycle. A lightly loaded buf_16
 # falls up to 9 ps slower than it rises, and a gate clone rises about 40 ps
 # slower than it falls. buf_4 also rises slower, so it drives the leaves, and
-# a buf_8 root offsets the trunk's buf_16 stages.
+# a buf_8 root offsets the trunk's buf_16 stages. With CLOCK_GATE_DRIVERS
+# set to 1, the gates and the leaves get drivers of their own, below.
 set trunk_buffer      sg13g2_buf_16
 set root_buffer       sg13g2_buf_8
 set leaf_buffer       sg13g2_buf_4
+set leaf_lead_buffer  sg13g2_buf_2
 set local_buffer      sg13g2_buf_4
 set repeater_spacing  500
 set group_size        8
@@ -353,14 +355,59 @@ foreach iterm [net_loads $core_net] {
 # Gate clones
 # -----------------------------------------------------------------------------
 # Each gate is cloned once for every group of its registers, with the same
-# enable and test enable, and drives its group directly. The original keeps
-# the first group and moves to it. Groups are smaller than a buffer's,
-# because the gate is a weak driver and the clock-pin slew at typical must
-# stay under 150 ps.
-set gate_group_size 5
-set gate_group_span 40
+# enable and test enable. The original keeps the first group and moves to it.
+# By default each gate drives its group directly. Groups are then smaller
+# than a buffer's, because the gate is a weak driver and the clock-pin slew
+# at typical must stay under 150 ps.
+#
+# CLOCK_GATE_DRIVERS = 1 builds the trial tree of the specification's open
+# item on the sink phase. An sg13g2_slgcp_1 rises slower than it falls, and
+# the more so the heavier its load: in run 012 the gate clones took 4 to
+# 44 ps off their registers' high phase at the slow corner, against 0 to
+# 27 ps for the leaf buffers, and set the shortest sink high phase of
+# 4.289 ns. In the trial each gate drives only an sg13g2_inv_2, which drives
+# an sg13g2_inv_8, which drives the group. The small inverter's slower rise
+# into the large one's input delays the group's falling edge, so that the
+# three stages take from the high phase about what a leaf does (Liberty at
+# 32 fF, fall less rise, slow, typical and fast: -21, -12 and -8 ps for the
+# gate and pair, -20, -10 and -8 ps for a leaf behind its own buf_2; the
+# gate alone at 24 fF: -36, -24 and -7 ps). Groups of eight within 60 um
+# then match the leaf buffers' groups.
+set ::gate_drivers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1}]
+if {$::gate_drivers} {
+  set gate_group_size 8
+  set gate_group_span 60
+} else {
+  set gate_group_size 5
+  set gate_group_span 40
+}
+set ::duty_first    sg13g2_inv_2
+set ::duty_second   sg13g2_inv_8
+set ::duty_pairs    {}
+
+# The pair goes between a gate's output and the net of its group
+proc duty_pair {gate group_net} {
+  set name  [$group_net getName]
+  set point [centre [net_loads $group_net]]
+  set first  [add_cell $::duty_first ${name}_duty_a $point]
+  set second [add_cell $::duty_second ${name}_duty_b $point]
+  set gclk [$gate findITerm GCLK]
+  $gclk disconnect
+  set gate_net [odb::dbNet_create $::block ${name}_duty_gate]
+  $gate_net setSigType CLOCK
+  $gclk connect $gate_net
+  [input_pin $first] connect $gate_net
+  set inverted_net [odb::dbNet_create $::block ${name}_duty_inverted]
+  $inverted_net setSigType CLOCK
+  [output_pin $first] connect $inverted_net
+  [input_pin $second] connect $inverted_net
+  [output_pin $second] connect $group_net
+  lappend ::duty_pairs $first $second
+}
+
 set leaf_inputs {}
 set clones 0
+set gated_nets {}
 foreach gate_clock $gate_pins {
   set gate       [$gate_clock getInst]
   set gated_net  [[$gate findITerm GCLK] getNet]
@@ -369,6 +416,7 @@ foreach gate_clock $gate_pins {
   lassign [centre [lindex $groups 0]] x y
   $gate setLocation {*}[free_point $x $y]
   lappend leaf_inputs $gate_clock
+  lappend gated_nets $gate $gated_net
 
   set index 1
   foreach group [lrange $groups 1 end] {
@@ -376,10 +424,15 @@ foreach gate_clock $gate_pins {
     foreach pin {GATE SCE CLK} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    drive $clone $group [$gated_net getName]_clone_$index
+    lappend gated_nets $clone [drive $clone $group [$gated_net getName]_clone_$index]
     lappend leaf_inputs [$clone findITerm CLK]
     incr index
     incr clones
+  }
+}
+if {$::gate_drivers} {
+  foreach {gate gated_net} $gated_nets {
+    duty_pair $gate $gated_net
   }
 }
 
@@ -426,8 +479,26 @@ foreach gate_clock $gate_pins {
 # -----------------------------------------------------------------------------
 # Leaf buffers
 # -----------------------------------------------------------------------------
+# In the trial tree each leaf buffer is driven by an sg13g2_buf_2 beside it.
+# The pair takes about as long as a gate clone and its inverters (Liberty,
+# slow corner: 0.28 against 0.31 ns), so gated and free registers stay
+# level, and its share of the high phase matches theirs, where an
+# sg13g2_buf_4 alone takes 4 ps more at every corner.
 set leaf_buffers [buffer_level $core_net $flop_pins $leaf_buffer clock_leaf $group_size $group_span]
-lappend leaf_inputs {*}$leaf_buffers
+set leaf_leads {}
+foreach leaf_input $leaf_buffers {
+  if {!$::gate_drivers} {
+    lappend leaf_leads $leaf_input
+    continue
+  }
+  set leaf [$leaf_input getInst]
+  set lead [add_cell $leaf_lead_buffer [$leaf getName]_lead [$leaf getLocation]]
+  $leaf_input disconnect
+  [input_pin $lead] connect $core_net
+  drive $lead [list $leaf_input] [$leaf getName]_lead
+  lappend leaf_leads [input_pin $lead]
+}
+lappend leaf_inputs {*}$leaf_leads
 
 # SRAM clock pins get a buffer of their own, which the post-tree step moves
 # up the tree so that the SRAMs are clocked early
@@ -629,6 +700,14 @@ foreach inst $clock_cells {
 }
 $core_net setDoNotTouch 1
 
+# The inverter pairs behind the gates are chosen for their rise and fall
+# delays, so repair must not resize them. The leaf buffers' drivers are the
+# tree builder's sinks, which it must reconnect, so they stay free like the
+# leaf buffers and the gates.
+foreach inst $::duty_pairs {
+  $inst setDoNotTouch 1
+}
+
 # -----------------------------------------------------------------------------
 # Tree builder nets
 # -----------------------------------------------------------------------------
@@ -644,5 +723,5 @@ set_max_fanout 7 [current_design]
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set ::env(CTS_ARGS) "$cts_args -clk_nets {$tap_nets}"
 
-puts [format "Clock tree: %d enable buffers, %d gate clones, %d leaf buffers, %d SRAM buffers, %d trunk nets, taps %s" \
-  $enable_buffers $clones [llength $leaf_buffers] [llength $sram_pins] [llength $trunk_nets] $tap_nets]
+puts [format "Clock tree: %d enable buffers, %d gate clones, %d gate inverters, %d leaf buffers and drivers, %d SRAM buffers, %d trunk nets, taps %s" \
+  $enable_buffers $clones [llength $::duty_pairs] [llength $leaf_buffers] [llength $sram_pins] [llength $trunk_nets] $tap_nets]

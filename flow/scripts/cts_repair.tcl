@@ -16,6 +16,109 @@ if {[llength $unclocked] > 0} {
   error "Clock tree: [llength $unclocked] clock pins left without a net, first [lrange $unclocked 0 4]"
 }
 
+# In the trial tree (CLOCK_GATE_DRIVERS = 1) the inverter behind each gate
+# clone holds its rise and fall balance only on a short net from the gate:
+# the weak gate loaded by a long wire rises later still. On run 012's
+# placement the legaliser put one in ten of them over 40 um from its gate,
+# since the registers around the gates leave about 2% of the sites free,
+# and moving them onto their gates changed nothing. Each such inverter
+# therefore trades places with the nearest ordinary logic cell within about
+# 40 um of its gate, in three rounds, each followed by legalisation with the
+# gates and their inverters held. Repair after the tree then times the
+# moved logic.
+proc swap_inverters {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_size [expr {20 * $dbu}]
+  set grid {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    if {[$master isSequential]} continue
+    set name [$inst getName]
+    if {[string match clk* $name] || [string match clock_* $name] || [string match *_duty_* $name] || [string match u_clock.* $name]} continue
+    lassign [$inst getLocation] x y
+    dict lappend grid "[expr {$x / $cell_size}] [expr {$y / $cell_size}]" $inst
+  }
+  set taken {}
+  set swapped 0
+  set left {}
+  foreach inst [$block getInsts] {
+    if {![string match *_duty_a [$inst getName]]} continue
+    set gate ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    lassign [$gate getLocation] gx gy
+    lassign [$inst getLocation] ix iy
+    if {abs($gx - $ix) + abs($gy - $iy) <= 4 * $dbu + [[$gate getMaster] getWidth]} continue
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set cx [expr {$gx / $cell_size}]
+    set cy [expr {$gy / $cell_size}]
+    foreach dx {-2 -1 0 1 2} {
+      foreach dy {-2 -1 0 1 2} {
+        set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
+        if {![dict exists $grid $key]} continue
+        foreach other [dict get $grid $key] {
+          if {[dict exists $taken $other]} continue
+          set other_width [[$other getMaster] getWidth]
+          if {$other_width < $width} continue
+          lassign [$other getLocation] ox oy
+          set cost [expr {abs($ox - $gx) + abs($oy - $gy) + 4 * ($other_width - $width)}]
+          if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $other] }
+        }
+      }
+    }
+    if {$best eq ""} { lappend left [$inst getName]; continue }
+    set other [lindex $best 1]
+    dict set taken $other 1
+    set inst_point [$inst getLocation]
+    set inst_orient [$inst getOrient]
+    $inst setOrient [$other getOrient]
+    $inst setLocation {*}[$other getLocation]
+    $other setOrient $inst_orient
+    $other setLocation {*}$inst_point
+    incr swapped
+  }
+  return [list $swapped $left]
+}
+
+if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} {
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [swap_inverters] swapped left
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ([string match *_duty_a [$inst getName]] || [$inst findITerm GCLK] ne "NULL")} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+    detailed_placement
+    foreach inst $fixed {
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "Gate inverters: round %d, %d moved beside their gates, %d without a cell to trade" $round $swapped [llength $left]]
+  }
+  set distances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_duty_a [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    lassign [$gate getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend distances [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  set distances [lsort -real $distances]
+  puts [format "FIGURE gate_inverter_distance_um median %.1f p90 %.1f max %.1f" [lindex $distances [expr {[llength $distances] / 2}]] \
+    [lindex $distances [expr {[llength $distances] * 9 / 10}]] [lindex $distances end]]
+}
+
 # Scan clock balance between the trees, ahead of the port budgets that
 # follow the trees' mean arrivals
 set_propagated_clock [all_clocks]
