@@ -180,7 +180,11 @@ switching: $(SWITCH_TARGETS)
 switching-corner: switching-$(CORNER)
 
 $(SWITCH_TARGETS): switching-%:
-	$(PYTHON) tools/switching/run_switching.py --corner $* --out build/switching/$* $(call switch_inputs,$*)
+	@status=0; \
+	$(PYTHON) tools/switching/run_switching.py --corner $* --out build/switching/$* $(call switch_inputs,$*) || status=1; \
+	$(PYTHON) tools/switching/phase_split.py build/switching/$*/delays.sdf > build/switching/$*/phase_split.txt || status=1; \
+	sed 's/^/phase split $*: /' build/switching/$*/phase_split.txt; \
+	exit $$status
 
 # The monitor must pass a delay-free copy, fail a skewed SDF and a bypassed gate
 # on phases, and fail stuck downlink data and a stuck record address on records
