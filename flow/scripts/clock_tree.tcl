@@ -703,7 +703,12 @@ $core_net setDoNotTouch 1
 # The inverter pairs behind the gates are chosen for their rise and fall
 # delays, so repair must not resize them. The leaf buffers' drivers are the
 # tree builder's sinks, which it must reconnect, so they stay free like the
-# leaf buffers and the gates.
+# leaf buffers and the gates. global_connect skips an instance marked do not
+# touch ("[WARNING ODB-0383] ... is marked do not touch and will be skipped
+# in global connections", run 014), so the pairs join the supply nets first.
+if {$::gate_drivers} {
+  global_connect
+}
 foreach inst $::duty_pairs {
   $inst setDoNotTouch 1
 }
