@@ -27,9 +27,17 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 010    region taps            ECO (trial)      --       --       --       0         --     --
 011    47959cd, fd94742       GDS, sign-off*   -0.114   -1.468   -0.018   0         --     --
 012    284088e, 77f0ed6       GDS, sign-off    -0.205   -2.93    +0.020   0         0      749,060
+013    095aa81                GDS, sign-off    +0.041   0.000    +0.069   0         0      752,294
+014    095aa81, gate pairs    GDS, switching   --       --       --       0         --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked *):
 DRC and the other long checks have no figure, and the cell area comes from
 the sign-off's report, which was not written. Run 010 was a trial from run
 009's placed database through the ECO, judged by the tree check.
+
+Run 013 is the first run whose sign-off command said SIGNOFF PASS. Run 014
+was the trial of inverter pairs behind the gate clones beside it: its
+sign-off command was stopped once the clock-tree check had missed, after
+slack had passed in every mode and corner, so it has no DRC figure; its
+switching simulation ran to the end (``runs/014_gate_drivers.rst``).
