@@ -172,22 +172,24 @@ gate open and the RED gate shut.
 The floor for any ``core_clk`` high or low phase is 4.3 ns, held at every
 flop and SRAM clock pin. A ``clk_pri`` with 50% duty gives 4.34 ns phases,
 so the reference, the mux and the tree share 40 ps. The budget is split as
-follows, beside what the switching simulation of run 009 read at the slow
-corner, where the tree takes most from the high phase.
+follows, beside what the switching simulations of runs 009 and 013 read at
+the slow corner, where the tree takes most from the high phase.
 
-=============================================== ============ ==============
-Item                                            Budget (ps)  Run 009, slow
-=============================================== ============ ==============
-Reference duty error, 0.1% of 8.68 ns                9           9
-Mux path, fall delay less rise delay                 12          2
-Tree, difference of fall and rise delay              19          53
-Total, either phase                                  40          62
-=============================================== ============ ==============
+=============================================== ============ ============== ==============
+Item                                            Budget (ps)  Run 009, slow  Run 013, slow
+=============================================== ============ ============== ==============
+Reference duty error, 0.1% of 8.68 ns                9           9              9
+Mux path, fall delay less rise delay                 12          2              0
+Tree, difference of fall and rise delay              19          53             41
+Total, either phase                                  40          62             50
+=============================================== ============ ============== ==============
 
 On the placed tree, with estimated wires, the mux and the tree together
 moved a sink's high phase by -36 ps to +6 ps at the slow corner. Routed,
-the tree's level nets are far slower than estimated and widen that spread,
-so the shortest high phase at a sink reads 4.278 ns (see the open items).
+the shortest high phase at a sink reads 4.290 ns in run 013 (see the open
+items). The free sinks take at most 28 ps of the high phase at slow, and
+the sinks behind a gate clone up to 44 ps, because an ``sg13g2_slgcp_1``
+with its group's 20 to 30 fF rises 36 to 44 ps slower than it falls.
 
 The test mux, clock gate, inverter and NAND are chosen so that
 their summed fall-minus-rise delay stays within 15 ps at every corner, which

@@ -9,35 +9,37 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 012](doc/layout.png)
+![Routed layout, run 013](doc/layout.png)
 
-The picture is the routed block of run 012 after its ECO, made by
+The picture is the routed block of run 013 after its ECO, made by
 `flow/scripts/picture.tcl` as `make final-picture` runs it.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is still the one made from
-run 009 at commit b9accfa. Run 012 took the block from a clean checkout
-through the flow, the ECO and `make signoff` (with one testbench and
-document commit pulled in before the ECO, as its run record says), and its
-sign-off command ended with SIGNOFF FAIL on two of the 28 checks that
-applied: slack and electrical. The other 26 passed, among them structure,
-crossings, equivalence, LVS, DRC, IR drop, gate-level simulation and the
-mutants (26 of 30). The routed clock tree meets insertion and skew, every
-scan chain shifts, and the switching simulation lost no record.
+Run 013 took the block from a clean checkout at commit 095aa81 through
+the flow, the ECO and `make signoff`, and its sign-off command ended with
+**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
+faults and record not applicable in the build clone). Every timing item
+is met in `pri`, `red` and `shift` at every corner, and structure, crossings, equivalence, LVS, DRC (no waiver),
+IR drop, gate-level simulation and the mutants (26 of 30, 16 of 20 in
+control logic) pass. The own checks pass on the same database: clock
+insertion and skew, utilisation, GDS keep-out, scan shift through all
+eight chains, four-state reset, the views comparison and the switching
+simulation's records (128 of 128 at every corner, none lost or
+corrupted), and the long bench runs pass.
 
-The two failures are a PRI setup miss of -0.205 ns at slow on 18 enables
-of the front-end gate clones, behind a hold delay cell that the ECO's shift
-session put on the `smp_valid` input, and two pins a few percent over their
-capacitance limit after the ECO's reroute. The own switching check still
-finds a sink high phase of 4.289 ns at slow against 4.3 ns. The ECO scripts
-after run 012 carry the fixes for the first two (port hold cells at the
-endpoints, hold cells at SRAM inputs, a PRI session with the slow corner
-alone, and a capacitance rule with a margin). An ECO trial on a copy of run
-012's routed block met every timing item (setup +0.078 ns, hold +0.068 ns)
-and left one SRAM output 1% over its capacitance limit, which the last
-change to the rule takes; the block has not been rebuilt with them. Each miss stands in
-`signoff/pending`, with the own scripts' misses under keys without a colon.
+One target is missed: the switching simulation reads the shortest
+`core_clk` high phase at a sink as **4.290 ns** at the slow corner against
+4.3 ns (typical and fast pass). The loss is in the kit's only scan clock
+gate, whose rise is 36 to 44 ps slower than its fall at its load. Three
+attempts have missed it (the tree's cells chosen by their rise and fall,
+region taps for a low-slew routed tree, and inverter pairs behind the gate
+clones in run 014, which reached 4.294 ns but broke insertion and skew);
+it stays in `signoff/pending` with what limits it.
+
+Release 1.0 is still the one made from run 009 at commit b9accfa. Run
+013's views are built by `make views` but not released, since the release
+bars allow no open item.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -49,27 +51,27 @@ SRAM, with the keep-out at x 1,282.56 to 1,711.20 um and y 1,028.16 to
 failing test.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 012 (commit 284088e with 77f0ed6 pulled in, as
-`runs/012_eco_order.rst` says) and names the check behind each.
+figures of run 013 (commit 095aa81, `runs/013_signoff.rst`) and names the
+check behind each.
 
-| Target | Limit | Measured (run 012) | Check |
+| Target | Limit | Measured (run 013) | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | **-0.205 ns**, 18 gate-clone enables from `smp_valid` through an ECO hold cell | `signoff run`, slack |
+| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.041 ns (recovery), setup +0.042 ns | `signoff run`, slack |
 | Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
-| Hold at slow, typical and fast, all modes | slack >= 0 | met | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | 2.505 ns PRI, 2.512 ns RED | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.358 ns | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.043 ns, 0.064 ns | `make clock-tree` |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | **two pins** at 303.1 fF against 300 fF and 65.75 fF against 64 fF; the rest met | `signoff run`, electrical |
+| Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.069 ns | `signoff run`, slack |
+| `core_clk` insertion from either reference | <= 2.7 ns | 2.510 ns PRI, 2.519 ns RED | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.366 ns | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.049 ns, 0.063 ns | `make clock-tree` |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, 28 of 28 items | `signoff run`, electrical |
 | Clocked and constrained registers | every register | met | `signoff run`, structure, crossings, constrained |
 | Static IR drop per rail | <= 2.5% | met | `signoff run`, ir |
-| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.289 ns** slow, 4.312 typical, 4.317 fast; low 4.331, 4.313, 4.322; clock gates low 4.310, 4.302, 4.314 | `make switching` |
+| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.290 ns** slow, 4.314 typical, 4.318 fast; low 4.328, 4.314, 4.323; clock gates low 4.308, 4.303, 4.315 | `make switching` |
 | Records across the 200 switches | none lost or corrupted | 128 of 128 checked at every corner, none lost, corrupted or repeated | `make switching` |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast (run 009, same mux) | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | bench `+test=workload` |
 | Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
-| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.2% in the layout | `make utilisation` |
+| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.4% in the layout | `make utilisation` |
 | Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff run`, mutants |
 | Scan shift through every chain | 8 chains | 8 of 8 shift (5,369 flops) | `make scan-shift` |
@@ -77,8 +79,9 @@ figures of run 012 (commit 284088e with 77f0ed6 pulled in, as
 
 The clock figures are read at the slow corner with the 5% late derate on
 the routed block with the sign-off extraction. Run records are in `runs/`;
-run 012's is `runs/012_eco_order.rst` and run 009's, the release,
-is `runs/009_release.rst`.
+run 013's is `runs/013_signoff.rst`, run 014's (the trial tree) is
+`runs/014_gate_drivers.rst`, and run 009's, release 1.0, is
+`runs/009_release.rst`.
 
 ## Release 1.0
 
@@ -111,9 +114,10 @@ layout checks failing on damaged inputs.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
 on the routed block, builds the hand-off views, runs the own checks, and runs
 the switching simulation and the long bench runs beside `signoff run`. Run
-012 took about 1.3 hours to the routed block, one hour for the ECO and its
-reroute, and 1.8 hours for the sign-off command, beside which the views,
-the own checks and the long runs finished, on 8 threads. The targets behind
+013 took 38 minutes to the routed block, 37 minutes for the ECO and its
+reroute, and 1.1 hours for the sign-off command, beside which the
+views, the own checks, the switching simulation and the long runs
+finished, on 8 threads, with run 014 on the same machine. The targets behind
 it can be run alone.
 
 | Target | Result |
