@@ -13,7 +13,7 @@ driver above 90% of its limit on the extraction (70% for SRAM outputs).
 Commit 095aa81 also holds the switchable trial tree of run 014, off by
 default, and the per-sink phase split of the switching report; neither
 changes the default flow's results. A first start of this run at df9f84a
-was lost with the machine it ran on, before it reached the ECO.
+was lost with the machine it ran on, before its sign-off had ended.
 
 Flow and ECO
 ============

@@ -41,8 +41,8 @@ Run 013's tree (the default) read 4.2901 and 4.3458 ns there, so on
 placement estimates the trial moved the shortest high phase up by 19 ps.
 Setup after the tree step read -0.049 ns (run 013: -0.042 ns) and hold
 +0.046 ns. Global route had no overflow, detailed route and the ECO's
-reroute ended with no violation and no antenna error, and the ECO's last
-sessions read setup +0.123 ns and hold +0.060 ns.
+reroute ended with no violation and no antenna error, and the ECO's PRI
+sessions ended with setup +0.123 ns and hold +0.068 ns.
 
 Results
 =======
