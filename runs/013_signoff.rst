@@ -130,7 +130,10 @@ Switching simulation
 
 The switching simulation ran at all three corners with ``clk_pri`` at
 49.9/50.1%. It checked 128 of 128 records at every corner with none lost,
-corrupted or repeated, and failed the sink phase at slow only.
+corrupted or repeated, and failed the sink phase at slow only. That miss
+is the only step of ``make signoff`` that failed, so the command exited
+with status 1; the switching checks' own bad inputs all failed as they
+must.
 
 ======================  =========  =========  =========
 Shortest phase (ns)     Slow       Typical    Fast
