@@ -222,10 +222,11 @@ specification was written. They are listed in the following table.
 3 Faults From Layout
 =====================
 
-The runs through routing and sign-off showed nine faults in the plan's
+The runs through routing and sign-off showed thirteen faults in the plan's
 floorplan, grid, clocking, scan and repair, each with its failing case. They are
 listed in the following table, and the plan's sections on the floorplan and
-the clock tree carry the fixes.
+the clock tree carry the fixes. L13 has no fix yet and stands in the open
+items.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,8 @@ the clock tree carry the fixes.
      - high
      - Port misses get delay cells at their endpoint pins ahead of the
        resizer's hold repair, and a last session repairs PRI setup with the
-       slow corner alone. Trial on run 012's block: +0.038 ns.
+       slow corner alone. Trial on run 012's block: +0.038 ns. Run 013:
+       +0.042 ns in sign-off.
      - ``signoff run``, slack
    * - L12
      - Reroute drift at the SRAM pins. The full reroute after the ECO took
@@ -340,5 +342,19 @@ the clock tree carry the fixes.
      - medium
      - SRAM inputs under 0.14 ns of hold get a delay cell in the sessions
        with the fast corner, and SRAM outputs above 70% of their limit get
-       a buffer. Trial on run 012's block: hold +0.068 ns.
+       a buffer. Trial on run 012's block: hold +0.068 ns. Run 013: hold
+       +0.069 ns, electrical 28 of 28 items in sign-off.
      - ``signoff run``, slack and electrical
+   * - L13
+     - Clock gate duty. The kit's only scan clock gate,
+       ``sg13g2_slgcp_1``, rises 36 to 44 ps slower than it falls at its
+       group's 20 to 30 fF at slow, so the registers behind a gate clone
+       get a high phase of 4.290 ns against 4.3 ns (run 013). Inverter
+       pairs behind the gates (run 014) were placed up to 61 um from their
+       gates in the dense register groups, reached 4.294 ns, and took
+       ``core_clk`` insertion and skew over their limits.
+     - high
+     - Open, in the open items with three attempts. The trial tree stays
+       switchable and off; its pairs now join the supply nets before they
+       are marked do not touch, which ``global_connect`` otherwise skips.
+     - ``make switching``, ``tools/check_clock_tree.tcl``
