@@ -98,35 +98,37 @@ from the mean clock arrival at the block's registers, and the block's
 insertion delay from either reference port to its sinks is at most 2.7 ns.
 
 The latest clock arrivals inside the block and the skew, read by the
-block's own tree check (``make clock-tree``) at the slow corner with
-derating on the routed block of run 011, are given in the following table.
-With the sign-off extraction in place of the flow's, the same check read
-2.574 ns and 0.365 ns for ``core_clk`` from ``clk_pri``.
+block's own tree check (``make clock-tree``) at the slow corner with the 5%
+late derate on the routed block of run 013 (release 1.1) with the sign-off
+extraction, are given in the following table. With the flow's extraction
+the same check read 2.510 ns and 0.366 ns for ``core_clk`` from
+``clk_pri``.
 
 ============= ===================== ============
 Clock         Latest arrival        Skew
 ============= ===================== ============
-``core_clk``  2.489 ns from clk_pri 0.337 ns
-``core_clk``  2.499 ns from clk_red 0.337 ns
-``pclk``      2.167 ns              0.038 ns
-``dl_clk``    2.446 ns              0.059 ns
+``core_clk``  2.599 ns from clk_pri 0.397 ns
+``core_clk``  2.608 ns from clk_red 0.397 ns
+``pclk``      2.268 ns              0.053 ns
+``dl_clk``    2.492 ns              0.069 ns
 ============= ===================== ============
 
 The insertion delay of each port clock in each mode, as the slow models of
-the views check of run 006's database give it without derating, is given in
-the following table. The earliest arrival of a reference is at the
-registers of its own gate handshake in front of the mux. In shift every
-tree carries ``scan_clk``, and the ``pclk`` and ``dl_clk`` trees carry delay
-cells that bring them close to ``core_clk``.
+run 013's views give it without derating (the rising edge's
+``min_clock_tree_path`` and ``max_clock_tree_path``), is given in the
+following table. The earliest arrival of a reference is at the registers
+of its own gate handshake in front of the mux. In shift every tree carries
+``scan_clk``, and the ``pclk`` and ``dl_clk`` trees carry delay cells that
+bring them close to ``core_clk``.
 
 ======= ============ ========== ==========
 Mode    Port clock   Earliest   Latest
 ======= ============ ========== ==========
-PRI     ``clk_pri``  0.339 ns   2.441 ns
-RED     ``clk_red``  0.345 ns   2.456 ns
-PRI     ``pclk``     1.921 ns   2.026 ns
-PRI     ``dl_clk``   2.214 ns   2.313 ns
-SHIFT   ``scan_clk`` 1.818 ns   3.978 ns
+PRI     ``clk_pri``  0.338 ns   2.460 ns
+RED     ``clk_red``  0.340 ns   2.461 ns
+PRI     ``pclk``     2.056 ns   2.125 ns
+PRI     ``dl_clk``   2.161 ns   2.241 ns
+SHIFT   ``scan_clk`` 1.690 ns   3.959 ns
 ======= ============ ========== ==========
 
 In PRI ``clk_red`` reaches only the registers of its gate handshake, and in
@@ -309,11 +311,20 @@ samples on the reference that ``MODE`` bits 2:1 show.
 9 Checks of the Views
 =====================
 
-The views built from run 006's database were checked as the run record
-of run 006's views gives. The PRI model at the slow corner matched the
-block's own timing (netlist, slow SPEF and its constraints, without
-derating) within 25 ps on the worst input and output of each interface,
-``pps`` aside. The LEF was read by OpenROAD and KLayout, and the GDS held
-no TopMetal2 and no Metal1 to Metal5 in the keep-out. The RED and shift
-models and the typical and fast corners were built but not compared, and
-no timing or routing was run at the chip level.
+The views of release 1.1 were built from run 013's database by ``make
+views`` in that run's ``make signoff``, and ``make views-compare`` checked
+the PRI model at the slow corner against the block's own timing (netlist,
+slow sign-off SPEF and its constraints, without derating): the worst input
+and output of each interface agreed within 0.03 ns, 14 of 14, ``pps``
+aside, and a model with ``smp_valid`` moved by 0.1 ns was refused. The GDS
+held no TopMetal2 and no Metal1 to Metal5 in the keep-out (``make
+gds-keepout`` on the same GDS). The RED and shift models and the typical
+and fast corners were built but not compared, the LEF was not read back
+in this run, and no timing or routing was run at the chip level. The views
+of run 006 were checked as the run record of run 006's views gives.
+
+One requirement is not met by release 1.1: the switching simulation of run
+013 reads the shortest ``core_clk`` high phase at a register behind a clock
+gate clone as 4.290 ns at the slow corner against the 4.3 ns floor, with
+``clk_pri`` at 49.9% duty; the typical and fast corners meet it. It stands
+in the block's open items.

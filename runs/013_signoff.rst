@@ -48,19 +48,25 @@ none. The reroute ended with no violation and no antenna error.
 Clock tree
 ==========
 
-``make clock-tree`` (slow, 5% late derate, sign-off extraction):
+``make signoff`` runs ``make clock-tree`` on the flow's extraction of the
+final block (``6_final.spef``). After the run, the same check ran on the
+sign-off extraction (``make clock-tree SPEF=build/signoff/views/parasitics/
+slow_1p08V_125C.spef CHECKS=build/checks_signoff_rc``). Both passed, at
+slow with the 5% late derate.
 
-=======================  ==============  ========
-Clock, mode              Insertion (ns)  Skew (ns)
-=======================  ==============  ========
-``core_clk``, PRI        2.510           0.366
-``core_clk``, RED        2.519           0.366
-``pclk``                 2.218           0.049
-``dl_clk``               2.415           0.063
-=======================  ==============  ========
+=======================  ==============  ===========  ==============  ===========
+Clock, mode              Insertion (ns)  Skew (ns)    Insertion (ns)  Skew (ns)
+                         flow RC         flow RC      sign-off RC     sign-off RC
+=======================  ==============  ===========  ==============  ===========
+``core_clk``, PRI        2.510           0.366        2.599           0.397
+``core_clk``, RED        2.519           0.366        2.608           0.397
+``pclk``                 2.218           0.049        2.268           0.053
+``dl_clk``               2.415           0.063        2.492           0.069
+=======================  ==============  ===========  ==============  ===========
 
-The SRAMs are clocked 0.018 to 0.158 ns ahead of the mean flop arrival
-(2.305 ns in PRI).
+On the sign-off extraction the SRAMs are clocked 0.016 to 0.167 ns ahead
+of the mean flop arrival (2.371 ns in PRI; 0.018 to 0.158 ns and 2.305 ns
+on the flow's).
 
 Sign-off figures
 ================
@@ -158,3 +164,18 @@ The whole miss is behind the gate clones: at slow the split leaves the
 free sinks at 4.303 ns or more, and an ``sg13g2_slgcp_1`` with its group's 20 to 30 fF
 rises 36 to 44 ps slower than it falls. Run 014 is the trial of inverter
 pairs behind the gates.
+
+Release run
+===========
+
+After ``make signoff`` ended, ``signoff run --release`` ran on the same
+database in the build clone (``-j 8``, its own ``--out``), with the
+``runs/signoff.csv`` that the main run's ``--record`` had written. It took
+about 52 minutes and said::
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+Its record check passed 19 of 19 figures. Run 013 is release 1.1. The
+open sink phase is an own-check target, which the release bars do not
+read; it is stated in the integration notes.

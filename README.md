@@ -37,9 +37,8 @@ region taps for a low-slew routed tree, and inverter pairs behind the gate
 clones in run 014, which reached 4.294 ns but broke insertion and skew);
 it stays in `signoff/pending` with what limits it.
 
-Release 1.0 is still the one made from run 009 at commit b9accfa. Run
-013's views are built by `make views` but not released, since the release
-bars allow no open item.
+Release 1.1 is made from run 013: `signoff run --release` on its
+database said SIGNOFF PASS (below).
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -59,9 +58,9 @@ check behind each.
 | Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.041 ns (recovery), setup +0.042 ns | `signoff run`, slack |
 | Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
 | Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.069 ns | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | 2.510 ns PRI, 2.519 ns RED | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.366 ns | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.049 ns, 0.063 ns | `make clock-tree` |
+| `core_clk` insertion from either reference | <= 2.7 ns | 2.599 ns PRI, 2.608 ns RED | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.397 ns | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.053 ns, 0.069 ns | `make clock-tree` |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, 28 of 28 items | `signoff run`, electrical |
 | Clocked and constrained registers | every register | met | `signoff run`, structure, crossings, constrained |
 | Static IR drop per rail | <= 2.5% | met | `signoff run`, ir |
@@ -78,22 +77,41 @@ check behind each.
 | DRC and LVS, no waiver | clean | clean, no waiver (DRC 3 of 3 decks, LVS 16 of 16) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
-the routed block with the sign-off extraction. Run records are in `runs/`;
+the routed block with the sign-off extraction (`make clock-tree` with
+`SPEF` set to it; `make signoff` runs the check on the flow's extraction,
+which reads 2.510 ns and 0.366 ns). Run records are in `runs/`;
 run 013's is `runs/013_signoff.rst`, run 014's (the trial tree) is
 `runs/014_gate_drivers.rst`, and run 009's, release 1.0, is
 `runs/009_release.rst`.
 
+## Release 1.1
+
+Release 1.1 is the hand-off of run 013, built from a clean checkout at
+commit 095aa81: GDS, LEF, Liberty for `pri`, `red` and `shift` at the
+slow, typical and fast corners, netlist, SPEF, SDC by mode and pin order,
+as `make views` builds them, with the integration notes in
+`doc/integration.rst`. `signoff run --release` on the same database (in
+the build clone, `-j 8`, after `make signoff`) said:
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+with the record check 19 of 19 against run 013's `runs/signoff.csv`. It is
+signed off by the sign-off command, and one requirement is not met: the
+shortest `core_clk` high phase at a sink is 4.290 ns at slow against
+4.3 ns, which the integration notes and `signoff/pending` state. The
+commits after 095aa81 change documents, run records and, in the tree
+script, only lines that run with `CLOCK_GATE_DRIVERS` at 1.
+
 ## Release 1.0
 
-Release 1.0 is the hand-off of run 009 at commit b9accfa: GDS, LEF,
-Liberty for `pri`, `red` and `shift` at the slow, typical and fast corners,
-netlist, SPEF, SDC by mode and pin order, as `make views` builds them, with
-the integration notes in `doc/integration.rst`. It is released from the
-best routed database while sign-off is open, and it is **not signed off**.
-The sign-off verdict of its `make signoff` run is SIGNOFF FAIL, and
-`signoff run --release` on the same database said SIGNOFF FAIL with the same 21 checks passed and, besides the same
-failures, a record check that found the figures moved from run 006's
-(setup -0.013 ns against -0.954 ns, cell area, power, wire length).
+Release 1.0 was the hand-off of run 009 at commit b9accfa, made from the
+best routed database while sign-off was open; it was **not signed off**.
+The sign-off verdict of its `make signoff` run was SIGNOFF FAIL, and
+`signoff run --release` on the same database said SIGNOFF FAIL with 21
+checks passed and, besides the same failures, a record check that found
+the figures moved from run 006's (setup -0.013 ns against -0.954 ns, cell
+area, power, wire length).
 
 ## Building and testing
 
