@@ -171,7 +171,7 @@ Release run
 After ``make signoff`` ended, ``signoff run --release`` ran on the same
 database in the build clone (``-j 8``, its own ``--out``), with the
 ``runs/signoff.csv`` that the main run's ``--record`` had written. It took
-about 52 minutes and said::
+about 35 minutes and said::
 
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
