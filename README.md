@@ -20,9 +20,9 @@ Run 013 took the block from a clean checkout at commit 095aa81 through
 the flow, the ECO and `make signoff`, and its sign-off command ended with
 **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
 faults and record not applicable in the build clone). Every timing item
-is met in `pri`, `red` and `shift` at every corner, and structure, crossings, equivalence, LVS, DRC (no waiver),
-IR drop, gate-level simulation and the mutants (26 of 30, 16 of 20 in
-control logic) pass. The own checks pass on the same database: clock
+is met in `pri`, `red` and `shift` at every corner, and structure,
+crossings, equivalence, LVS, DRC (no waiver), IR drop, gate-level
+simulation and the mutants (26 of 30, 16 of 20 in control logic) pass. The own checks pass on the same database: clock
 insertion and skew, utilisation, GDS keep-out, scan shift through all
 eight chains, four-state reset, the views comparison and the switching
 simulation's records (128 of 128 at every corner, none lost or
