@@ -38,3 +38,8 @@ set_input_delay {*}$scan_clock -min 0.0          [get_ports scan_en]
 # test muxes and reset gates.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# Transition limits
+# -----------------------------------------------------------------------------
+source constraints/transitions.sdc

@@ -30,3 +30,8 @@ source constraints/interfaces.sdc
 set scan_reference core_clk
 set scan_period    $core_period
 source constraints/scan.sdc
+
+# -----------------------------------------------------------------------------
+# Transition limits
+# -----------------------------------------------------------------------------
+source constraints/transitions.sdc

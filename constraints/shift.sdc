@@ -59,3 +59,7 @@ set held_words [get_cells {u_apb.u_slave.request_* u_store.u_fifo.entries*}]
 set_max_delay -ignore_clock_latency 40.0 -from $held_words
 set_false_path -hold -from $held_words
 
+# -----------------------------------------------------------------------------
+# Transition limits
+# -----------------------------------------------------------------------------
+source constraints/transitions.sdc

@@ -262,6 +262,29 @@ together for at least 25 ns with ``pclk`` running.
 asserted, which is the power-on case. A reset of one domain alone therefore
 never switches the clock.
 
+5.1 Reset distribution
+======================
+
+The core reset reaches 3,595 RESET_B pins and the APB reset 104. Each net
+with more than 64 RESET_B loads is distributed by a buffer tree that the
+flow builds after global placement, before any repair. Each level gives
+up to eight loads a buffer at their centre, as given in the following
+table, and a root ``sg13g2_buf_16`` beside the synchroniser's output gate
+drives the top level.
+
+========= =================== ================== ===========================
+Level     Cell                Loads              Span of a group
+========= =================== ================== ===========================
+1         ``sg13g2_buf_2``    8 RESET_B pins     60 um
+2         ``sg13g2_buf_4``    8 level-1 buffers  250 um
+3         ``sg13g2_buf_8``    8 level-2 buffers  700 um
+4 and up  ``sg13g2_buf_16``   8 buffers          any
+========= =================== ================== ===========================
+
+Left to fanout repair, the core reset became chains of ``sg13g2_buf_1``
+repeaters with transitions up to 1.77 ns, 7.4 ns from the synchroniser to
+the farthest register, and it set the worst recovery slack of run 013.
+
 =============
 6 Mode Switch
 =============
@@ -559,6 +582,43 @@ such as between the FFT's north and south memories, gets a transport
 register.
 
 The port budgets are given in the Harebell-SBP interface, Ports.
+
+9.3 Transition limits
+=====================
+
+The Liberty tables of the kit reach 2.507 ns of transition, and without a
+limit of its own the layout of run 013 ended paths with up to 2.47 ns at
+the slow corner. A slow edge costs time at the register that it reaches.
+The following table gives the setup and recovery times of the scan flop
+``sg13g2_sdfrbpq_1``, which makes up nearly every register, against the
+transition at its D or RESET_B pin (Liberty, slow corner, sharp clock
+edge).
+
+========================== ======== ======== ======== ========
+Transition at the pin       0.02 ns  0.52 ns  1.26 ns  2.51 ns
+========================== ======== ======== ======== ========
+Setup, D rising             0.32 ns  0.49 ns  0.61 ns  0.74 ns
+Recovery, RESET_B           0.18 ns  0.85 ns  2.08 ns  4.14 ns
+========================== ======== ======== ======== ========
+
+The data limit is 1.0 ns, which keeps a register's setup time within
+0.25 ns of a sharp edge's (3% of the PRI period). The recovery time grows
+four times as fast, so the large reset nets are not left to the limit but
+get buffer trees of their own (section 5.1).
+
+The clock-path limit is 0.30 ns. Between 0.10 and 0.33 ns of clock
+transition, the scan flop's clock-to-output at 23 fF grows from 0.435 to
+0.522 ns at the slow corner, and a spread of transitions between sinks acts
+as skew. At 0.30 ns that spread stays below 0.09 ns, 15% of the 0.6 ns
+skew limit. The tree's own levels stay well inside it, and the gate clones'
+outputs, which sign-off holds to 150 ps at the typical corner, reach about
+0.2 ns at slow.
+
+Both limits are set for every mode in the constraints and bind at the slow
+corner. The flow's repair aims 15% inside them from placement on, because
+transitions grow from the placement estimate to the extraction.
+``tools/check_clock_slew.tcl`` reads every pin of the clock network against
+the clock-path limit at every corner and mode.
 
 ===============
 10 Input Levels

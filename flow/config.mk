@@ -64,6 +64,10 @@ export PLACE_DENSITY         = 0.65
 export GPL_TIMING_DRIVEN     = 0
 export SCAN_CHAINS           = 8
 
+# Repair aims inside the SDC's transition limits by this many percent, for the
+# growth of slew from placement estimates to the sign-off extraction
+export SLEW_MARGIN = 15
+
 # -----------------------------------------------------------------------------
 # Clock tree and routing
 # -----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ FLOW_MAKE     = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 FLOW_SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) $(FLOW_CONFIG) flow/macros.mk
 FLOW_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,outline.tcl floorplan.tcl tracks.tcl fastroute.tcl \
                         macros.tcl pins.tcl scan_swap.tcl pdn.tcl layer_rc.tcl)
-FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+FLOW_PLACE_INPUTS     = $(addprefix flow/scripts/,scan_stitch.tcl reset_tree.tcl tree_cells.tcl place_repair.tcl)
 FLOW_CTS_INPUTS       = flow/backend.mk $(sort $(wildcard flow/scripts/clock_*.tcl flow/scripts/cts_*.tcl))
 FLOW_ROUTE_INPUTS     = flow/scripts/route_setup.tcl flow/scripts/macro_antennas.tcl
 

@@ -264,3 +264,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts [format "Scan stitch: chain %d, %d registers, %d lockup latches" $chain $length $lockups]
 }
 close $report
+
+# -----------------------------------------------------------------------------
+# Reset trees
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] reset_tree.tcl]
