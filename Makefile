@@ -86,6 +86,11 @@ clock-slew:
 	  grep -q 'N/A' $$log && break; \
 	done; done; exit $$status
 
+shift-exceptions:
+	@mkdir -p $(CHECKS); log=$(CHECKS)/shift_exceptions.log; \
+	CHECK_DATABASE=$(DATABASE) openroad -no_splash -exit -threads 2 tools/check_shift_exceptions.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|MISS|check_|Error)' $$log; exit $$status
+
 utilisation:
 	openroad -python -exit tools/check_utilisation.py $(DATABASE) $(SYNTH_NETLIST)
 
@@ -108,7 +113,7 @@ reset-simulation: $(LAYOUT_NETLIST)
 	    --work $(CHECKS)/reset_$$(basename $$netlist .v) || status=1; \
 	done; exit $$status
 
-layout-checks: clock-tree clock-slew utilisation gds-keepout scan-shift reset-simulation
+layout-checks: clock-tree clock-slew shift-exceptions utilisation gds-keepout scan-shift reset-simulation
 
 # Every own check must reject its bad input
 negative-layout-checks: $(FLOW_WORK)/place.done

@@ -48,14 +48,19 @@ set_output_delay {*}$scan_clock -min 0.0          $functional_outputs
 # it, and shift holds scan_en at 1 by case analysis), so the functional
 # crossings between trees carry no data in shift. Their D paths run from the
 # short pclk, dl_clk and reference trees into the core_clk tree, and keep one
-# scan period as a bound and no hold check.
+# scan period as a bound and no hold check. tools/check_shift_exceptions.tcl
+# tests this reason at every endpoint of both hold false paths below.
 set synchroniser_inputs [get_pins {*_sync*.first_stage*/D}]
 set_max_delay -ignore_clock_latency 40.0 -to $synchroniser_inputs
 set_false_path -hold -to $synchroniser_inputs
 
 # The held words of the register handshake and the FIFO cross the same way
-# and are read only through SCD in shift
+# into functional D pins. Their scan outputs feed the next SCD or lockup
+# latch in the chain, which shifts data in this mode, so those paths keep
+# their setup and hold checks (the lockup latches and SCD pins carry no
+# synthesis register name).
 set held_words [get_cells {u_apb.u_slave.request_* u_store.u_fifo.entries*}]
-set_max_delay -ignore_clock_latency 40.0 -from $held_words
-set_false_path -hold -from $held_words
+set register_inputs [get_pins -hierarchical {*$_*DFF*/D}]
+set_max_delay -ignore_clock_latency 40.0 -from $held_words -to $register_inputs
+set_false_path -hold -from $held_words -to $register_inputs
 

@@ -714,22 +714,24 @@ together with the SRAMs, over the core less the keep-out. The synthesised
 figure leaves out the synthesis buffers, which the flow removes before it
 sizes the outline. The checks are listed in the following table.
 
-=================================== ============================================== ===========================
-Script                              Figures                                        Limit
-=================================== ============================================== ===========================
-``tools/check_clock_tree.tcl``      insertion, skew and sinks of each clock, SRAM  section 8
-                                    offset from the mean flop arrival
-``tools/check_utilisation.py``      synthesised and layout utilisation             53 +/- 0.5%, 72% at most
-``tools/check_clock_slew.tcl``      slew at every pin of the clock network         the SDC's clock-path limit
-``tools/check_gds_keepout.py``      TopMetal2 and TopVia2 shapes, Metal1 to        none
-                                    Metal5 shapes in the keep-out
-``tools/scan_shift``                length of each chain and the shift through it  every chain
-``tools/reset_simulation``          control outputs unknown after reset            none
-``tools/switching``                 shortest ``core_clk`` high and low phase at    4.3 ns, and no record
-                                    the mux output, the sinks and the gates, at    lost, corrupted or
-                                    every corner, over 200 switches, and the 128   repeated
-                                    records drained across them
-=================================== ============================================== ===========================
+==================================== ============================================== ===========================
+Script                               Figures                                        Limit
+==================================== ============================================== ===========================
+``tools/check_clock_tree.tcl``       insertion, skew and sinks of each clock, SRAM  section 8
+                                     offset from the mean flop arrival
+``tools/check_utilisation.py``       synthesised and layout utilisation             53 +/- 0.5%, 72% at most
+``tools/check_clock_slew.tcl``       slew at every pin of the clock network         the SDC's clock-path limit
+``tools/check_shift_exceptions.tcl`` endpoints of each ``shift`` hold false path,   every endpoint a scan flop
+                                     their cell and pin and the SCE constant        D pin with SCE at 1
+``tools/check_gds_keepout.py``       TopMetal2 and TopVia2 shapes, Metal1 to        none
+                                     Metal5 shapes in the keep-out
+``tools/scan_shift``                 length of each chain and the shift through it  every chain
+``tools/reset_simulation``           control outputs unknown after reset            none
+``tools/switching``                  shortest ``core_clk`` high and low phase at    4.3 ns, and no record
+                                     the mux output, the sinks and the gates, at    lost, corrupted or
+                                     every corner, over 200 switches, and the 128   repeated
+                                     records drained across them
+==================================== ============================================== ===========================
 
 The SDC sets no clock-path transition limit, so the clock-pin slew check
 reports that it does not apply, and sign-off's own limit of 150 ps at the

@@ -31,6 +31,18 @@ expect_failure clock_slew env CHECK_DATABASE=$placed CHECK_MODE=pri CHECK_SDC=te
   openroad -no_splash -exit -threads 4 tools/check_clock_slew.tcl
 
 # -----------------------------------------------------------------------------
+# Shift hold exceptions with one synchroniser's scan enable tied low
+# -----------------------------------------------------------------------------
+# The failure must name the damaged scan enable, so that a miss the good
+# database also has cannot pass for it.
+GOOD_DATABASE=$placed BAD_DATABASE=$work/shift_enable_low.odb \
+  openroad -no_splash -exit -threads 2 tests/cases/shift_enable_tied_low.tcl > $work/shift_enable_low.log 2>&1
+expect_failure shift_exceptions env CHECK_DATABASE=$work/shift_enable_low.odb \
+  openroad -no_splash -exit -threads 2 tools/check_shift_exceptions.tcl
+grep -q "(SCE at 0)" $work/shift_exceptions.log \
+  || { echo "negative layout check: shift_exceptions did not find the tied-low scan enable"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Utilisation with an SRAM more than the outline was sized for
 # -----------------------------------------------------------------------------
 sed 's/^endmodule/  RM_IHPSG13_1P_512x64_c2_bm_bist u_extra_ram ();\nendmodule/' $netlist > $work/extra_sram.v
