@@ -75,7 +75,7 @@ clock-tree:
 	  grep -E '^(FIGURE|MISS|check_|Error)' $$log; \
 	done; exit $$status
 
-# A mode whose SDC sets no clock-path limit is not applicable at any corner
+# Every mode's SDC sets a clock-path limit, so a mode without one misses
 clock-slew:
 	@mkdir -p $(CHECKS); status=0; \
 	for mode in $(SLEW_MODES); do for corner in $(SLEW_CORNERS); do \
@@ -83,7 +83,7 @@ clock-slew:
 	  CHECK_DATABASE=$(DATABASE) CHECK_SPEF='$(SPEF)' CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    openroad -no_splash -exit -threads 4 tools/check_clock_slew.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|MISS|check_|No set|Error)' $$log; \
-	  grep -q 'N/A' $$log && break; \
+	  if grep -q 'N/A' $$log; then echo "MISS $$mode: no clock-path transition limit"; status=1; fi; \
 	done; done; exit $$status
 
 shift-exceptions:

@@ -483,22 +483,29 @@ helps both the SRAM read paths and the SRAM input hold times (up to 1.05 ns
 at the slow corner). The ``pclk`` and ``dl_clk`` trees serve compact regions
 and are held to 0.5 ns of skew.
 
-A clone's group size follows from the gate's drive. An ``sg13g2_slgcp_1``
-output must keep the clock-pin slew within 150 ps at the typical corner,
-which it does up to about 35 fF. Five flop clock pins of 2.9 fF and the
-wire of a 40 um group take about 30 fF, so a group holds at most five
-registers within 40 um.
-The 56 gates of the netlist then become 1,110 clones. Every clone needs the
-gate's enable one cycle ahead of the clock edge, less the gating setup time
-of 0.36 ns and the clone's early clock of about 0.15 ns, so the enable is
-carried to each group of up to eight neighbouring clones by a buffer at the
-group's centre (94 buffers), and the flow's repair stages time every
-clone's gating check after the tree. The enables cannot be registered near
-the clones, because a register would delay the gating by a cycle.
+A clone's group size follows from the duty budget, which binds before the
+slew does. An ``sg13g2_slgcp_1`` output keeps the clock-pin slew within 150
+ps at the typical corner up to about 35 fF, but its rise is slower than its
+fall by about 23 ps plus 0.7 ps per fF of load at the slow corner with a
+sharp input (Liberty), and that difference comes off its registers' high
+phase. The reference's 49.9% duty leaves 31 ps between its high phase (4.331
+ns) and the 4.3 ns that every sink must keep, and the root and trunk give
+back about 10 ps. Groups of five registers within 40 um (about 30 fF) took
+up to 46 ps in runs 013 and 015, so a group now holds at most two registers
+within 20 um (about 9 fF, about 30 ps). A lightly loaded ``sg13g2_buf_8``
+ahead of the root adds about 8 ps of high phase at slow and 7 ps at typical,
+which the gates' own low phase allows. The 56 gates of the netlist then
+become about 1,950 clones. Every clone needs the gate's enable one cycle
+ahead of the clock edge, less the gating setup time of 0.36 ns and the
+clone's early clock of about 0.15 ns, so the enable is carried to each group
+of up to eight neighbouring clones by a buffer at the group's centre (about
+170 buffers), and the flow's repair stages time every clone's gating check
+after the tree. The enables cannot be registered near the clones, because a
+register would delay the gating by a cycle.
 
 The cells are chosen by their rise and fall delays at their own load. A
 lightly loaded ``sg13g2_buf_16`` falls up to 9 ps slower than it rises, and
-a gate clone rises about 40 ps slower than it falls. ``sg13g2_buf_4`` also
+a gate clone with two registers rises about 30 ps slower than it falls. ``sg13g2_buf_4`` also
 rises slower than it falls, so it drives the leaves and the SRAM clock pins,
 and an ``sg13g2_buf_8`` root offsets the trunk's ``sg13g2_buf_16`` stages.
 With the earlier ``sg13g2_buf_16`` root and ``sg13g2_buf_2`` leaves the
@@ -511,15 +518,15 @@ resized, and no buffer stands between a test mux and its gate.
 ============================== ===================================================================
 Level                          Build
 ============================== ===================================================================
-Root                           one ``sg13g2_buf_8`` beside the combining gate
+Root                           two ``sg13g2_buf_8`` in series beside the combining gate
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then one branch buffer for every four taps of a region, with the
                                same number of repeaters on every path from the hub to a tap,
                                double width and spacing on these nets
 Taps                           up to 110 sinks each, all in one region, whose nets the tree
                                builder takes
-Clock gates                    each gate cloned into groups of at most five registers within
-                               40 um, each clone in place of a leaf buffer, the enable buffered
+Clock gates                    each gate cloned into groups of at most two registers within
+                               20 um, each clone in place of a leaf buffer, the enable buffered
                                for every eight neighbouring clones
 Tree builder levels            any buffer that drives more than eight loads is cloned, one clone
                                for every further eight, each at its group's centre
@@ -793,9 +800,9 @@ Script                               Figures                                    
                                      records drained across them
 ==================================== ============================================== ===========================
 
-The SDC sets no clock-path transition limit, so the clock-pin slew check
-reports that it does not apply, and sign-off's own limit of 150 ps at the
-typical corner stands. The switching simulation runs the final netlist in
+The clock-pin slew check reads the SDC's clock-path limit of 0.30 ns
+(section 9.3) at every corner and in every mode, beside sign-off's own limit
+of 150 ps at the typical corner. The switching simulation runs the final netlist in
 Icarus with the layout's delays, at about 50 PRI cycles a second, where the
 record builder needs about a million cycles for one record. The testbench
 therefore fills the record store before the switches. It writes 128 records

@@ -116,9 +116,12 @@ foreach iterm [net_loads $core_net] {
 # -----------------------------------------------------------------------------
 # Each gate is cloned once for every group of its registers, with the same
 # enable and test enable. The original keeps the first group and moves to it.
-# By default each gate drives its group directly. Groups are then smaller
-# than a buffer's, because the gate is a weak driver and the clock-pin slew
-# at typical must stay under 150 ps.
+# By default each gate drives its group directly. The group size is set by
+# the gate's duty loss, not by its slew: an sg13g2_slgcp_1 rises slower than
+# it falls by about 23 ps plus 0.7 ps per fF of load at slow with a sharp
+# input (Liberty), and with groups of five within 40 um the clones took up
+# to 46 ps off their registers' high phase (runs 013 and 015). Groups of two
+# within 20 um keep a clone's load near 9 fF and its loss near 30 ps.
 #
 # CLOCK_GATE_DRIVERS = 1 builds the trial tree of the specification's open
 # item on the sink phase. An sg13g2_slgcp_1 rises slower than it falls, and
@@ -138,8 +141,8 @@ if {$::gate_drivers} {
   set gate_group_size 8
   set gate_group_span 60
 } else {
-  set gate_group_size 5
-  set gate_group_span 40
+  set gate_group_size 2
+  set gate_group_span 20
 }
 set ::duty_first    sg13g2_inv_2
 set ::duty_second   sg13g2_inv_8
@@ -267,14 +270,19 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # -----------------------------------------------------------------------------
 # Root and trunk
 # -----------------------------------------------------------------------------
-# The root sits beside the combining stage, which then drives one buf_16 input
+# The root sits beside the combining stage. A lead buffer of the same cell
+# stands between them: lightly loaded, it lengthens the high phase by about
+# 8 ps at slow, 7 at typical and 3 at fast (Liberty), which the gated
+# registers need at slow and the gates' own low phase allows at typical.
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }
 set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
 lassign [$combine getLocation] x y
+set root_lead [add_cell $root_buffer clock_root_lead [list $x [expr {$y - 2 * $row_height}]]]
+[input_pin $root_lead] connect $core_net
 set root [add_cell $root_buffer clock_root [list $x [expr {$y - 4 * $row_height}]]]
-[input_pin $root] connect $core_net
+[input_pin $root] connect [drive $root_lead {} clock_root_lead]
 set root_net [drive $root {} clock_root]
 
 # The hub sits at the centre of the leaf drivers' spread
