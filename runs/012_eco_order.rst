@@ -42,8 +42,14 @@ Clock tree
 ==========
 
 No clock pin was left without a net, and the lost gate clone of run 011 is
-gone. The routed tree kept run 011's figures (``make clock-tree``, slow,
-sign-off extraction).
+gone. The routed tree kept run 011's figures (``make clock-tree``, slow).
+This record first gave them as read on the sign-off extraction, which its
+kept logs do not support. ``make signoff`` runs that step on the flow's
+extraction (``6_final.spef``), run 012's build is gone, and the figures
+agree with run 013's on the flow's extraction (2.510 ns and 0.366 ns) rather
+than on the sign-off extraction (2.599 ns and 0.397 ns), so they are most
+likely the flow's. Which extraction they came from is not known for
+certain.
 
 =======================  ==============  ========
 Clock, mode              Insertion (ns)  Skew (ns)
