@@ -59,7 +59,7 @@ CLOCK_MODES  = pri red
 SLEW_MODES   = pri red shift
 SLEW_CORNERS = slow typ fast
 
-.PHONY: clock-tree clock-slew utilisation gds-keepout power-sources scan-shift reset-simulation \
+.PHONY: clock-tree clock-slew clock-phase shift-exceptions utilisation gds-keepout power-sources scan-shift reset-simulation \
         layout-checks negative-layout-checks negative-simulations own-checks views signoff
 
 $(LAYOUT_NETLIST): $(DATABASE)
@@ -85,6 +85,14 @@ clock-slew:
 	  grep -E '^(FIGURE|MISS|check_|No set|Error)' $$log; \
 	  if grep -q 'N/A' $$log; then echo "MISS $$mode: no clock-path transition limit"; status=1; fi; \
 	done; done; exit $$status
+
+# A report for judging a tree: core_clk's shortest sink high phase and the
+# gates' shortest low phase at each corner (make clock-phase DATABASE=... SPEF=)
+clock-phase:
+	@set -o pipefail; for corner in $(SLEW_CORNERS); do \
+	  CHECK_DATABASE=$(DATABASE) CHECK_SPEF='$(SPEF)' CHECK_MODE=pri CHECK_CORNER=$$corner \
+	    openroad -no_splash -exit -threads 4 tools/clock_phase.tcl 2>&1 | grep -E '^(FIGURE|Error)' || exit 1; \
+	done
 
 shift-exceptions:
 	@mkdir -p $(CHECKS); log=$(CHECKS)/shift_exceptions.log; \

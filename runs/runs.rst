@@ -29,6 +29,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 012    284088e, 77f0ed6       GDS, sign-off    -0.205   -2.93    +0.020   0         0      749,060
 013    095aa81                GDS, sign-off    +0.041   0.000    +0.069   0         0      752,294
 014    095aa81, gate pairs    GDS, switching   --       --       --       0         --     --
+015    627c62e, trials A-E    global route     +0.001   --       --       0         --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked *):
@@ -41,3 +42,7 @@ was the trial of inverter pairs behind the gate clones beside it: its
 sign-off command was stopped once the clock-tree check had missed, after
 slack had passed in every mode and corner, so it has no DRC figure; its
 switching simulation ran to the end (``runs/014_gate_drivers.rst``).
+
+Run 015 was a set of trials to the placed tree and global route for the
+transition limits and the gate groups; its slack is trial D's after global
+route's repair (``runs/015_limits_and_groups.rst``).
