@@ -107,7 +107,8 @@
       "+test=lock",
       "+test=trace",
       "+test=reseed",
-      "+test=red_timing"
+      "+test=red_timing",
+      "+test=window"
     ]
   },
   "spec": "doc/spec.rst",

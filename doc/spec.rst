@@ -663,11 +663,9 @@ detection and demodulation at the input level of section 10 at the true bit
 rate. The self-checking testbench is written from this specification by an
 engineer other than the RTL author. It has at most twelve listed runs,
 selected by ``+test=``, each under the bench's limit of 40 seconds a run.
-Together the eight runs took 53 seconds in the sign-off bench
-(``signoff run --only bench,coverage``), of which ``+test=red_timing`` took
-3.6 seconds. This is over the 40 seconds that sign-off advises for the whole
-list, so its gate-level and mutant runs are slower. The runs are listed in
-the following table.
+Together the nine runs took 36 seconds in the sign-off bench (``signoff run
+--only lock,design,bench,coverage,mutants -j 4``). The runs are listed in the
+following table.
 
 ================================== ===================================================================
 Run                                Covers
@@ -683,7 +681,12 @@ Run                                Covers
 ``+test=trace``                    three bursts played from a trace that the reference model made,
                                    every record field but the start time equal to the model's
 ``+test=reseed``                   a channel released for lost lock and seeded again within one
-                                   sweep, the new burst's record from that channel
+                                   sweep, the new burst's record from that channel. The release
+                                   is armed by a ``LOCK`` write in the sample before the decision,
+                                   because frame sync moves by a sample or two with the noise
+``+test=window``                   a window table alternating full scale and zero, and a tone at
+                                   bin 128 that gives three candidates a frame when both rails
+                                   take the same coefficient
 ``+test=red_timing``               RED samples whose data come at the end of the input budget
                                    with ``clk_red`` at 34% duty, and the dump phase after a switch
 switching                          100 switches each way at random phase within 40,000 cycles,
@@ -749,21 +752,28 @@ at the sinks, scan shift through every chain, a four-state reset simulation,
 insertion delay and skew per mode and clock, utilisation, and the floorplan
 and scan check in CI.
 
-The sign-off mutants run on these eight runs (``signoff run --only
-mutants``) caught 26 of the thirty mutants drawn over all modules and 16 of
-the twenty drawn in control logic. The inversion of ``clk_red`` at the RED
-test mux is caught by ``+test=red_timing`` alone. The four survivors of the
-thirty each change no port under any input that this specification allows. A
-stuck-high ``candidate_ready`` at the allocator's first stage is never seen,
-because peaks are at least two bins (six search cycles) apart and a
-candidate leaves the stages in four or five cycles, so the candidate FIFO
-never holds two. The second free channel of a group is offered only when
-``pending_valid`` restores a channel in a decision cycle. That happens only
-within eleven cycles after a mode switch, and no candidate is decided within
-a frame of a switch. A sample taken in the ``mode_switch`` cycle reaches no
-channel, because every channel that could use it is released in that cycle.
-The RED gate enable under ``scan_mode`` changes nothing, because both gates
-then carry ``scan_clk``.
+The sign-off mutants run on these nine runs caught 26 of the thirty mutants
+drawn over all modules and 17 of the twenty drawn in control logic. The
+inversion of ``clk_red`` at the RED test mux is caught by
+``+test=red_timing`` alone, and ``+test=window`` catches a window coefficient
+taken a cycle late, which on one rail puts the tone's image beside it. The
+four survivors of the thirty change no port under any input that this
+specification allows. A stuck-high ``candidate_ready`` at the allocator's
+first stage is never seen, because peaks are at least two bins (six search
+cycles) apart and a candidate leaves the stages in four or five cycles, so
+the candidate FIFO never holds two. The second free channel of a group is
+offered only when ``pending_valid`` restores a channel in a decision cycle.
+That happens only within eleven cycles after a mode switch, and no candidate
+is decided within a frame of a switch. A sample taken in the
+``mode_switch`` cycle reaches no channel, because every channel that could
+use it is released in that cycle. The RED gate enable under ``scan_mode``
+changes nothing, because both gates then carry ``scan_clk``. Of the three
+survivors in control logic, extra power RAM reads outside the power pass
+and the search land only in values that are loaded again before use, and a
+sequencer start while the search runs needs strobes closer than one sweep,
+which the interface does not support. A PPS edge that ignores the
+half-second test needs half a second of simulated time, and it is covered
+by ``+test=pps_second`` among the long runs.
 
 11.1 Own Checks
 ===============

@@ -1321,40 +1321,50 @@ module harebell_sbp_tb;
   // Run: channel released and seeded again within one sweep
   // ===========================================================================
   // Three carriers and a long burst are seeded in frame 0 and take channels
-  // 0 to 3 in bin order. With the lock level above any dump, the burst's
-  // lock count rises at every dump after frame sync, which this run finds in
-  // the second-last sample of the preamble, so the lock count set here
-  // releases channel 3 in sample RESEED_SAMPLE. The burst that starts with
-  // frame 1 is decided about 50 cycles into that sample (the search takes
-  // three cycles a bin, and the burst lies at search position 325). It must
-  // take channel 3 while the state RAM still holds the released burst. A
-  // seed decided before the release takes channel 4 instead.
+  // 0 to 3 in bin order. The burst that starts with frame 1 is decided about
+  // 50 cycles into sample RESEED_SAMPLE (the search takes three cycles a
+  // bin, and the burst lies at search position 325). It must take channel 3,
+  // released for lost lock earlier in the same sample, while the state RAM
+  // still holds the released burst. A seed decided before the release takes
+  // channel 4 instead.
   //
-  // Two reads bound the seed at the ports. LOCK_LOSS_COUNT, read after the
-  // pass of channel 3 in the previous sample, must still be zero, and
-  // SEED_COUNT, read before the next sample, must already count the seed.
-  // The carriers keep more than the widened tolerance apart. Frame sync can
-  // move by a sample with the noise, so the lock count suits the default
-  // +seed=, and with another seed the run fails its timing checks rather
-  // than pass a weaker case.
+  // Frame sync moves by a sample or two with the noise, because the
+  // transition tracker steps on noisy sums before the preamble. The release
+  // is therefore not timed from frame sync. The lock level stays above any
+  // dump until well after frame sync, so that a lock judged before frame
+  // sync would release the channel hundreds of samples early, then falls to
+  // zero so that the lock count empties. LOCK is then written with the
+  // level above any dump and a lock-loss count of 1 after the pass of
+  // channel 3 in the sample before the decision, so the count reaches 1 at
+  // the next dump. The sample of the release follows from the completion of
+  // that write, at every seed.
+  //
+  // Two reads bound the seed at the ports. LOCK_LOSS_COUNT and SEED_COUNT,
+  // read after the LOCK write in the previous sample, must still be zero and
+  // four, and SEED_COUNT, read before the next sample, must already count
+  // the seed. The carriers keep more than the widened tolerance apart.
   localparam real RESEED_BINS[4] = '{17.2, 119.2, 221.2, -84.8};
   localparam real RESEED_BIN     = -186.8;
   localparam int  RESEED_CHANNEL = 3;
   localparam int  RESEED_SAMPLE  = 1079;
   localparam int  SEED_READ      = 80;
+  localparam int  LEVEL_DROP     = 20;
+  localparam int  LEVEL_ABOVE    = 16'hFFFF;
 
   task automatic run_reseed();
     int          carrier;
     int          value;
     longint      first;
-    longint      released_sample;
+    longint      decision_sample;
+    longint      release_sample;
+    realtime     armed_at;
     beacon       released;
     beacon       reseeded;
 
     carrier               = int'(CARRIER_BITS) * samples_per_bit(1'b0);
     settings.tolerance    = 2 * 2048;
-    settings.lock_level   = 16'hFFFF;
-    settings.lock_dumps   = RESEED_SAMPLE + 1 - carrier - PREAMBLE_BITS * samples_per_bit(1'b0);
+    settings.lock_level   = LEVEL_ABOVE;
+    settings.lock_dumps   = 255;
     settings.sync_timeout = 600;
     settings.guard_frames = 16;
     settings.start_offset = offset_for(carrier, 1'b0);
@@ -1363,13 +1373,14 @@ module harebell_sbp_tb;
     bring_up();
     release_samples(first);
 
-    // The released burst leaves the air with its release, and the new one
-    // has a longer carrier, so that it pulls in well before its preamble
-    released_sample = first + RESEED_SAMPLE;
+    // The released burst leaves the air after the decision sample, and the
+    // new one has a longer carrier, so that it pulls in well before its
+    // preamble
+    decision_sample = first + RESEED_SAMPLE;
     for (int k = 0; k < 3; k++) launch(make_tone(RESEED_BINS[k], 100.0, first + 1));
     released               = make_beacon(RESEED_BINS[3], 300.0, first + 1, carrier, 1'b1);
     released.expect_record = 1'b0;
-    released.stop_ns       = strobe_time(released_sample + 1) - 0.5;
+    released.stop_ns       = strobe_time(decision_sample + 1) - 0.5;
     reseeded               = make_beacon(RESEED_BIN, 300.0, first + FRAME_SAMPLES, carrier + 256, 1'b0);
     launch(released);
     launch(reseeded);
@@ -1378,27 +1389,42 @@ module harebell_sbp_tb;
     expect_count(REG_SEED_COUNT, 4, "SEED_COUNT after frame 0");
     write_reg(REG_TOLERANCE, 72 * 2048);
 
-    // Lower bound: not yet released after its pass in the previous sample
-    wait_sample(released_sample - 1);
+    // Lock count emptied after frame sync
+    wait_sample(decision_sample - LEVEL_DROP);
+    write_reg(REG_LOCK, 32'(255));
+    expect_count(REG_LOCK_LOSS_COUNT, 0, "LOCK_LOSS_COUNT with the level above any dump since frame 0");
+
+    // Armed after the pass of the channel, released at its next dump
+    wait_sample(decision_sample - 1);
     #(SEED_READ * pri_period);
+    write_reg(REG_LOCK, 32'((LEVEL_ABOVE << 16) | 1));
+    armed_at       = apb.last_setup;
+    release_sample = source.sample_count + 1;
+    if (release_sample != decision_sample)
+      fail($sformatf("release armed for sample %0d, the seed is decided in sample %0d",
+                     release_sample, decision_sample));
+
+    // Lower bound: not yet released or seeded before the sample of the release
     read_counter(REG_LOCK_LOSS_COUNT, value);
-    if (value != 0) fail($sformatf("channel %0d was released before sample %0d", RESEED_CHANNEL, released_sample));
-    if (apb.last_complete > strobe_time(released_sample))
-      fail("LOCK_LOSS_COUNT read ended after the sample of the release");
-    note($sformatf("LOCK_LOSS_COUNT 0 from %0.0f to %0.0f ns after the strobe of sample %0d",
-                   apb.last_setup - strobe_time(released_sample - 1),
-                   apb.last_complete - strobe_time(released_sample - 1), released_sample - 1));
+    if (value != 0) fail($sformatf("channel %0d was released before sample %0d", RESEED_CHANNEL, release_sample));
+    read_counter(REG_SEED_COUNT, value);
+    if (value != 4) fail($sformatf("SEED_COUNT is %0d before sample %0d, expected 4", value, release_sample));
+    if (apb.last_complete > strobe_time(release_sample))
+      fail("LOCK_LOSS_COUNT and SEED_COUNT reads ended after the sample of the release");
+    note($sformatf("LOCK armed and counters read from %0.0f to %0.0f ns after the strobe of sample %0d",
+                   armed_at - strobe_time(release_sample - 1),
+                   apb.last_complete - strobe_time(release_sample - 1), release_sample - 1));
 
     // Upper bound: seeded before the next pass of the channel
-    wait_sample(released_sample);
+    wait_sample(release_sample);
     #(SEED_READ * pri_period);
     read_counter(REG_SEED_COUNT, value);
     if (value != 5) fail($sformatf("SEED_COUNT is %0d in the sample of the release, expected 5", value));
-    if (apb.last_complete > strobe_time(released_sample + 1))
+    if (apb.last_complete > strobe_time(release_sample + 1))
       fail("SEED_COUNT read ended after the sample of the release");
     note($sformatf("SEED_COUNT %0d from %0.0f to %0.0f ns after the strobe of sample %0d", value,
-                   apb.last_setup - strobe_time(released_sample),
-                   apb.last_complete - strobe_time(released_sample), released_sample));
+                   apb.last_setup - strobe_time(release_sample),
+                   apb.last_complete - strobe_time(release_sample), release_sample));
     expect_count(REG_LOCK_LOSS_COUNT, 1, "LOCK_LOSS_COUNT");
 
     // The reseeded burst keeps its lock
@@ -1556,6 +1582,43 @@ module harebell_sbp_tb;
     end
     records_checked += downlink.records.size();
     record_reads     = downlink.records.size();
+  endtask
+
+  // ===========================================================================
+  // Run: one window coefficient on both rails
+  // ===========================================================================
+  // The window table alternates full scale and zero by address, so the
+  // windowed frame is x(n)/2 plus x(n)/2 (-1)^n, with the sign of the second
+  // term reversed in the half of the frame read backwards. A tone at bin 128
+  // then gives bin 128 and an image split between bins 383 and 385, three
+  // peaks a frame. The rails share one coefficient, so no image falls at the
+  // mirror bin 256 - 128, where a coefficient taken a sample late on one
+  // rail would put it beside the tone and leave one peak a frame. With the
+  // reference model's FFT the powers are about 1,250 for the tone, 500 for
+  // each image bin and 56 for the next image bins, against the threshold of
+  // 176.
+  localparam real WINDOW_BIN       = 128.0;
+  localparam real WINDOW_AMPLITUDE = 200.0;
+  localparam int  WINDOW_PEAKS     = 3;
+
+  task automatic run_window();
+    longint first;
+
+    red_running = 1'b0;
+    bring_up();
+
+    // Tables are written with the detector stopped
+    write_reg(REG_CONTROL, 32'h0);
+    for (int n = 0; n < 256; n++) write_reg(REG_WINDOW + 12'(4 * n), n % 2 == 0 ? 32'hFFFF : 32'h0);
+    write_reg(REG_CONTROL, 32'h3);
+
+    release_samples(first);
+    launch(make_tone(WINDOW_BIN, WINDOW_AMPLITUDE, first + 1));
+
+    wait_sample(decided(first, 0));
+    expect_count(REG_CANDIDATE_COUNT, WINDOW_PEAKS, "CANDIDATE_COUNT after frame 0");
+    wait_sample(decided(first, 1));
+    expect_count(REG_CANDIDATE_COUNT, 2 * WINDOW_PEAKS, "CANDIDATE_COUNT after frame 1");
   endtask
 
   // ===========================================================================
@@ -2115,6 +2178,7 @@ module harebell_sbp_tb;
       "trace":      watchdog_ns = 6.0e6;
       "reseed":     watchdog_ns = 8.0e6;
       "red_timing": watchdog_ns = 4.0e6;
+      "window":     watchdog_ns = 4.0e6;
       "pps_second": watchdog_ns = 0.6e9;
       "decimation": watchdog_ns = 0.1e9;
       default:      watchdog_ns = 1.0e9;
@@ -2131,6 +2195,7 @@ module harebell_sbp_tb;
       "trace":      run_trace();
       "reseed":     run_reseed();
       "red_timing": run_red_timing();
+      "window":     run_window();
       "store":      run_store();
       "pps_second": run_pps_second();
       "decimation": run_decimation();
