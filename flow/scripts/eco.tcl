@@ -71,6 +71,81 @@ foreach name [lsort -unique $names] {
   incr split
 }
 puts "ECO: $split capacitance splits"
+
+# Clock buffers near the clock-path limit
+# repair_design leaves clock nets alone, and OpenSTA's slew report holds
+# clock pins to the data limit, so the clock-path limit is read from the
+# constraints. A clock pin whose slew passes 85% of it gets the next larger
+# cell for the plain buffer that drives its net. The trunk, which carries a
+# wiring rule, keeps its cells, which were chosen for their duty balance. In
+# run 016 the scan_clk repeaters (buf_4, 500 um apart) reached 0.348 ns
+# against 0.30 ns in shift at slow.
+set clock_limits {}
+set sdc_file [open $::env(RESULTS_DIR)/6_final.sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^set_max_transition -clock_path ([0-9.]+)} $line -> value]} {
+    lappend clock_limits $value
+  }
+}
+close $sdc_file
+if {$clock_limits eq ""} {
+  error "ECO: no clock-path transition limit in 6_final.sdc"
+}
+set clock_limit [tcl::mathfunc::min {*}$clock_limits]
+
+set larger  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 0.85 * $clock_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch] || ![dict exists $larger [[$inst getMaster] getName]]} continue
+  if {[[[sta::sta_to_db_pin $driver] getNet] getNonDefaultRule] ne "NULL"} continue
+  dict set drivers [get_full_name $cell] [dict get $larger [[$inst getMaster] getName]]
+}
+dict for {name master} $drivers {
+  puts "ECO: clock driver $name to $master"
+  replace_cell [get_cells $name] $master
+}
+puts "ECO: [dict size $drivers] clock drivers upsized against [format %.3f $clock_limit] ns"
+
+# Downlink tree in shift
+# In shift every tree carries scan_clk, which reaches the downlink test mux
+# about 1.3 ns before the core_clk test muxes, and the dl_clk registers ran
+# 1.46 ns ahead of the mean port register against sign-off's 1.2 ns (run
+# 016). A delay cell on the mux's scan_clk input moves that tree in shift
+# alone. The mux is held, so its flag is lifted while it is wired.
+set mux        [$block findInst u_clock.u_downlink_test_mux.u_cell]
+set scan_input NULL
+foreach iterm [$mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} continue
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match clock_scan* [[$other getInst] getName]]} {
+      set scan_input $iterm
+    }
+  }
+}
+if {$scan_input eq "NULL"} {
+  error "ECO: no scan_clk input found on the downlink test mux"
+}
+set scan_net [$scan_input getNet]
+set delay    [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_downlink_delay]
+$delay setLocation {*}[$mux getLocation]
+$delay setPlacementStatus PLACED
+set delayed [odb::dbNet_create $block scan_downlink_delayed]
+$delayed setSigType CLOCK
+$mux setDoNotTouch 0
+$scan_input disconnect
+$scan_input connect $delayed
+$mux setDoNotTouch 1
+[$delay findITerm A] connect $scan_net
+[$delay findITerm X] connect $delayed
+puts "ECO: scan_clk to the downlink test mux delayed by [[$delay getMaster] getName]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.05
 detailed_placement
