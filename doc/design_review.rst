@@ -222,7 +222,7 @@ specification was written. They are listed in the following table.
 3 Faults From Layout
 =====================
 
-The runs through routing and sign-off showed thirteen faults in the plan's
+The runs through routing and sign-off showed fifteen faults in the plan's
 floorplan, grid, clocking, scan and repair, each with its failing case. They are
 listed in the following table, and the plan's sections on the floorplan and
 the clock tree carry the fixes. L13 has no fix yet and stands in the open
@@ -358,3 +358,25 @@ items.
        switchable and off; its pairs now join the supply nets before they
        are marked do not touch, which ``global_connect`` otherwise skips.
      - ``make switching``, ``tools/check_clock_tree.tcl``
+   * - L14
+     - No transition limits. The SDC set no ``set_max_transition``, so only
+       the Liberty ceiling of 2.507 ns held the slews. Run 013's worst setup
+       path ended with a 2.28 ns transition and 0.71 ns of setup time, and
+       the core reset, left to fanout repair, ran through ``sg13g2_buf_1``
+       chains with transitions up to 1.77 ns to its worst recovery path.
+     - medium
+     - Limits of 1.0 ns on every pin and 0.30 ns on clock paths in every
+       mode's SDC, repaired 15% inside from placement on, and buffer trees
+       for the reset nets of more than 64 registers. Run 015, trial A:
+       setup after placement +0.186 ns (run 013: +0.018 ns).
+     - ``signoff run``, electrical; ``make clock-slew``
+   * - L15
+     - Shift hold exception too wide. The hold false path from the held
+       words in ``shift`` also removed the hold checks of their scan
+       outputs to the next SCD pin or lockup latch (307 paths), which carry
+       data in that mode.
+     - medium
+     - The exception ends at the registers' functional D pins, and
+       ``tools/check_shift_exceptions.tcl`` checks that every endpoint of a
+       ``shift`` hold false path is a scan flop's D pin with SCE at 1.
+     - ``make shift-exceptions``

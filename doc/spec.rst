@@ -533,8 +533,11 @@ Tree builder levels            any buffer that drives more than eight loads is c
 Leaves                         eight flops to an ``sg13g2_buf_4`` within 60 um
 SRAM clock pins                one ``sg13g2_buf_4`` each, hung on the tree level whose arrival is
                                nearest 0.2 ns ahead of the mean flop arrival within the skew window
-``pclk``, ``dl_clk``           own buffer levels, and delay cells after the test mux that bring
-                               each tree within 0.2 ns of the mean ``core_clk`` arrival
+``pclk``, ``dl_clk``           own buffer levels under a root ``sg13g2_buf_8`` beside the test
+                               mux, and delay cells between them that bring each tree within
+                               0.2 ns of the mean ``core_clk`` arrival
+``scan_clk``                   repeaters from the south pin to the test muxes, and one
+                               ``sg13g2_dlygate4sd3_1`` ahead of the downlink test mux
 ============================== ===================================================================
 
 Clock nets route on Metal4 and Metal5, and Metal4 cannot cross an SRAM. The
@@ -551,7 +554,14 @@ the L-shaped route that crosses no macro.
 The delay cells on ``pclk`` and ``dl_clk`` serve shift, where every tree
 carries ``scan_clk``: without them the short trees launch about 2 ns ahead
 of the ``core_clk`` registers that capture from them, and their ports switch
-ahead of the mean arrival. Clock nets are routed on Metal4 and Metal5 only.
+ahead of the mean arrival. ``scan_clk`` reaches the downlink test mux about
+1.3 ns before the ``core_clk`` test muxes, and in run 016 the ``dl_clk``
+registers ran 1.46 ns ahead of the mean port register in shift against
+sign-off's 1.2 ns, so the ECO puts a delay cell on that mux's ``scan_clk``
+input, which moves the tree in shift alone. The ECO also gives any clock
+net off the trunk whose slew passes 85% of the clock-path limit a larger
+driver (the ``scan_clk`` repeaters in run 016). Clock nets are routed on
+Metal4 and Metal5 only.
 
 ================
 9 Timing Budgets
@@ -623,7 +633,10 @@ outputs, which sign-off holds to 150 ps at the typical corner, reach about
 
 Both limits are set for every mode in the constraints and bind at the slow
 corner. The flow's repair aims 15% inside them from placement on, because
-transitions grow from the placement estimate to the extraction.
+transitions grow from the placement estimate to the extraction. The ECO
+repairs them on the sign-off extraction of the routed block, and once more
+with a 40% margin on the global routes of its full reroute, which moves
+routes (in run 016 the reroute left 16 pins up to 1.275 ns).
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

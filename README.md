@@ -144,7 +144,8 @@ it can be run alone.
 | `make eco` | ECO on the routed block with the sign-off parasitics (`.../eco`), the layout that is signed off |
 | `make views` | GDS, LEF, Liberty for `pri`, `red` and `shift` at each corner (one session each), netlist, SPEF, SDC and pin order in `build/views/` |
 | `make views-compare` | the `pri` slow model against the block's own timing of one input and one output per interface |
-| `make layout-checks` | clock insertion and skew, clock-pin slew, utilisation, GDS keep-out, scan shift, four-state reset |
+| `make layout-checks` | clock insertion and skew, clock-pin slew against the SDC's clock-path limit in every mode and corner, the `shift` hold false paths' endpoints, utilisation, GDS keep-out, scan shift, four-state reset |
+| `make clock-phase` | a report of the shortest `core_clk` sink high phase and the gates' shortest low phase at each corner, for judging a tree on a placed or routed database |
 | `make -j3 switching` | clock switching simulation at each corner |
 | `make long-runs` | the testbench runs too long for sign-off's bench list (full store, PPS at half a second, dumps of several samples), four at a time |
 | `make negative-layout-checks negative-simulations switching-negative long-runs-negative` | each own check on its bad input |
@@ -175,5 +176,5 @@ sync, and the mean power reads about 700 in PRI and 490 in RED against the
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off figures |
-| `tools/` | own checks: clock tree, slew, utilisation, GDS keep-out, scan shift, reset and switching simulations |
+| `tools/` | own checks: clock tree, clock-pin slew, shift exceptions, utilisation, GDS keep-out, scan shift, reset and switching simulations, and the clock phase report |
 | `tests/cases/` | bad inputs and the scripts that show each own check failing on them, and the testbench's sample trace with its generator |
