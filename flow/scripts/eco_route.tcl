@@ -15,18 +15,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
 global_route -congestion_iterations 30 -verbose
 
-# Slew on the new routes
-# The repair before this step judged the flow's routes, which the full
-# reroute moves. In run 016 it left 16 pins up to 1.275 ns against the
-# 1.0 ns limit, on nets of wire and fanout buffers that detoured. The new
-# global routes are repaired once more, with a wider margin.
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
