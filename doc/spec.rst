@@ -634,9 +634,11 @@ outputs, which sign-off holds to 150 ps at the typical corner, reach about
 Both limits are set for every mode in the constraints and bind at the slow
 corner. The flow's repair aims 15% inside them from placement on, because
 transitions grow from the placement estimate to the extraction. The ECO
-repairs them on the sign-off extraction of the routed block, and once more
-with a 40% margin on the global routes of its full reroute, which moves
-routes (in run 016 the reroute left 16 pins up to 1.275 ns).
+repairs them on the sign-off extraction of the routed block. The resizer
+judges a net by the slew at its driver, which a long wire hides, and run
+016 signed off 16 far pins up to 1.275 ns behind wire and fanout buffers,
+so the ECO first puts a repeater halfway along each net whose slowest load
+passes 80% of its limit on the extraction.
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 
