@@ -21,55 +21,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # -----------------------------------------------------------------------------
 remove_fillers
 
-# Long wires
-# repair_design judges a net by the slew at its driver, so a long routed
-# wire can leave its far loads over the limit: run 016 signed off 16 pins
-# up to 1.275 ns against the 1.0 ns data limit, behind wire and fanout
-# buffers. Each net with a load above 80% of its limit on the extraction
-# gets a repeater halfway between its driver and the centre of its loads.
-sta::redirect_string_begin
-report_check_types -max_slew -max_count 5000 -digits 4
-set report [sta::redirect_string_end]
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set rows   0
-set long_nets {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} continue
-  incr rows
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [sta::is_clock $pin] || $slew <= 0.8 * $limit} continue
-  if {[get_property $pin direction] ne "input"} continue
-  set net    [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
-  dict set long_nets [get_full_name $net] $driver
-}
-if {$rows == 0} {
-  error "ECO: no slew check parsed"
-}
-set repeaters 0
-dict for {name driver} $long_nets {
-  set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {($driver_x + $sum_x / double([llength $loads])) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $sum_y / double([llength $loads])) / 2.0 / $dbu}]
-  if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
-                -buffer_name slew_repeater_$repeaters -net_name slew_repeater_${repeaters}_net} message]} {
-    puts "ECO: no repeater on $name: $message"
-    continue
-  }
-  incr repeaters
-}
-puts "ECO: $repeaters repeaters on long wires"
-
 # Run 009's reroute left four pins up to 6% over the slew limit
 repair_design -slew_margin 20 -cap_margin 20
 
