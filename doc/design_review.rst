@@ -354,9 +354,11 @@ items.
        gates in the dense register groups, reached 4.294 ns, and took
        ``core_clk`` insertion and skew over their limits.
      - high
-     - Open, in the open items with three attempts. The trial tree stays
-       switchable and off; its pairs now join the supply nets before they
-       are marked do not touch, which ``global_connect`` otherwise skips.
+     - Open, in the open items with four attempts. The trial tree stays
+       switchable and off. Gate groups of two registers within 20 um and a
+       lead buffer ahead of the root (run 016) took the gated sinks' worst
+       share from -44.3 to -37.7 ps, but the routed tree lost 10 to 15 ps
+       more than the placed one showed, and the slow sinks read 4.288 ns.
      - ``make switching``, ``tools/check_clock_tree.tcl``
    * - L14
      - No transition limits. The SDC set no ``set_max_transition``, so only
@@ -368,7 +370,10 @@ items.
      - Limits of 1.0 ns on every pin and 0.30 ns on clock paths in every
        mode's SDC, repaired 15% inside from placement on, and buffer trees
        for the reset nets of more than 64 registers. Run 015, trial A:
-       setup after placement +0.186 ns (run 013: +0.018 ns).
+       setup after placement +0.186 ns (run 013: +0.018 ns); run 016:
+       setup +0.526 ns after the ECO. Run 016 left 16 far pins of long
+       wires over 1.0 ns; repeaters halfway along them broke the ECO's
+       reroute (run 017), and that fix is open.
      - ``signoff run``, electrical; ``make clock-slew``
    * - L15
      - Shift hold exception too wide. The hold false path from the held

@@ -55,11 +55,12 @@ The port constraints give every budget of section 4 against the port
 clock, moved from the mean clock arrival at the block's registers by that
 arrival at the slow corner. They hold no clock crossing, since no path
 inside the block is left in the model. The netlist constraints are those
-of sign-off and name registers inside the block. They hold the block's
-transition limits, 1.0 ns on every pin and 0.30 ns on clock paths, which
-bind at the slow corner (Harebell-SBP specification, Transition limits), so
-the chip's drivers of the block's inputs and clock ports must meet them at
-the pins.
+of sign-off and name registers inside the block. From commit f755ea1 on
+they hold the block's transition limits, 1.0 ns on every pin and 0.30 ns
+on clock paths, which bind at the slow corner (Harebell-SBP specification,
+Transition limits), so the chip's drivers of the block's inputs and clock
+ports must meet them at the pins. The views of release 1.1 were built
+before these limits.
 
 ================
 2 Clocks

@@ -636,9 +636,9 @@ corner. The flow's repair aims 15% inside them from placement on, because
 transitions grow from the placement estimate to the extraction. The ECO
 repairs them on the sign-off extraction of the routed block. The resizer
 judges a net by the slew at its driver, which a long wire hides, and run
-016 signed off 16 far pins up to 1.275 ns behind wire and fanout buffers,
-so the ECO first puts a repeater halfway along each net whose slowest load
-passes 80% of its limit on the extraction.
+016 left 16 far pins up to 1.275 ns behind wire and fanout buffers. A
+repeater halfway along each such net broke the ECO's reroute (run 017),
+so that repair is still open.
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

@@ -30,6 +30,8 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 013    095aa81                GDS, sign-off    +0.041   0.000    +0.069   0         0      752,294
 014    095aa81, gate pairs    GDS, switching   --       --       --       0         --     --
 015    627c62e, trials A-E    global route     +0.001   --       --       0         --     --
+016    f755ea1                GDS, sign-off    +0.526*  --       +0.060*  0         0      811,563
+017    05f2c15, on run 016    ECO route, stop  --       --       --       --        --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked *):
@@ -46,3 +48,10 @@ switching simulation ran to the end (``runs/014_gate_drivers.rst``).
 Run 015 was a set of trials to the placed tree and global route for the
 transition limits and the gate groups; its slack is trial D's after global
 route's repair (``runs/015_limits_and_groups.rst``).
+
+Run 016's slack is the ECO's last PRI session at slow (marked *), since its
+sign-off command passed slack in every mode and corner but failed
+electrical and clocks, and its area is the own utilisation check's cell
+area (``runs/016_release_candidate.rst``). Run 017 ran the ECO of commit
+05f2c15 on run 016's routed block and was stopped in its detailed route
+(``runs/017_eco_fixes.rst``).

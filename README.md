@@ -31,11 +31,8 @@ corrupted), and the long bench runs pass.
 One target is missed: the switching simulation reads the shortest
 `core_clk` high phase at a sink as **4.290 ns** at the slow corner against
 4.3 ns (typical and fast pass). The loss is in the kit's only scan clock
-gate, whose rise is 36 to 44 ps slower than its fall at its load. Three
-attempts have missed it (the tree's cells chosen by their rise and fall,
-region taps for a low-slew routed tree, and inverter pairs behind the gate
-clones in run 014, which reached 4.294 ns but broke insertion and skew);
-it stays in `signoff/pending` with what limits it.
+gate, whose rise is 36 to 44 ps slower than its fall at its load. It
+stays in `signoff/pending` with the four attempts that missed it.
 
 Release 1.1 is made from run 013: `signoff run --release` on its
 database said SIGNOFF PASS (below).
@@ -83,6 +80,41 @@ which reads 2.510 ns and 0.366 ns). Run records are in `runs/`;
 run 013's is `runs/013_signoff.rst`, run 014's (the trial tree) is
 `runs/014_gate_drivers.rst`, and run 009's, release 1.0, is
 `runs/009_release.rst`.
+
+## After release 1.1
+
+The committed flow now differs from release 1.1's, and no run of it has
+been signed off yet. The constraints of every mode set transition limits
+(1.0 ns on every pin and 0.30 ns on clock paths, at slow), the reset nets
+get buffer trees, the gate clones drive two registers each behind a lead
+buffer at the clock root, an own check tests the `shift` hold false
+paths (and narrowed one of them, which also covered 307 scan paths), and
+the bench passes `+test=reseed` at every noise seed and kills one more
+mutant with `+test=window` (26 of 30, 17 of 20 in control logic). Run 016,
+`make signoff` from a clean clone at commit f755ea1, met setup by
+0.526 ns after the ECO (run 013: 0.123 ns) and passed slack, LVS, DRC and
+the other sign-off checks but two, so its verdict was **SIGNOFF FAIL**:
+
+- electrical: 16 pins over the 1.0 ns data limit at slow (worst 1.275 ns),
+  at the far ends of long wires that the resizer judges by their driver;
+- clocks: in `shift` the `dl_clk` port registers ran 1.459 ns ahead of the
+  mean port register against 1.2 ns;
+- and, of the own checks, the clock-pin slew in `shift` at slow (0.348 ns
+  on two `scan_clk` repeaters) and the sink phase (4.288 ns at slow).
+
+Run 017 ran new ECO steps on run 016's routed block. Repeaters halfway
+along the long wires left the reroute with shorts that it could not clear,
+and they were taken out again (commit da68202). With the two other steps,
+a larger driver for clock nets near the clock-path limit and a delay cell
+on `scan_clk` ahead of the downlink test mux, the reroute routed clean
+(trial t2), and on that block `signoff run --only
+parasitics,slack,clocks,electrical` passed slack and clocks (the port skew
+in `shift` included) and failed electrical with 17 pins up to 1.272 ns;
+the clock-pin slew in `shift` read 0.244 ns at slow. Nothing else was run
+on that block. The far pins of long wires and the sink phase stay open in
+`signoff/pending`. The records are `runs/015_limits_and_groups.rst`,
+`runs/016_release_candidate.rst` and `runs/017_eco_fixes.rst`. Release 1.2
+is not declared, and release 1.1 stays the hand-off.
 
 ## Release 1.1
 
