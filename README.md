@@ -196,6 +196,14 @@ failures (a noise-free burst whose loop rests 7.8 Hz off can lose frame
 sync, and the mean power reads about 700 in PRI and 490 in RED against the
 1,250 that the demodulator section states).
 
+Seven mutants survive the listed bench runs. The specification's
+verification section gives why six of them change no port under any input
+that the interface supports. The seventh, `past_half` stuck at 0 in the time
+base, is a real fault that only half a second of simulated time shows; the
+listed runs cannot reach it, and `+test=pps_second` among the long runs
+covers it. The sign-off's mutant check passes with 26 of 30 and 17 of 20
+in control logic.
+
 ## Layout of the repository
 
 | Folder | Contents |
