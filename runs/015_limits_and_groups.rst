@@ -49,7 +49,7 @@ Trial  Tree                                Clones   Tree step  Sinks      Gates 
                                                     high (ns)  slow (ns)  typ (ns)   (ns)   (ns)   (ns)
 =====  ==================================  =======  =========  =========  =========  =====  =====  =======
 013    groups of five within 40 um         1,108    4.2901     4.3118     4.3025     2.507  0.423  -0.042
-A      limits, reset trees, groups of five 1,115    4.2811     4.3047     4.3036     2.423  0.475  -0.062
+A      limits, reset trees, groups of 5    1,115    4.2811     4.3047     4.3036     2.423  0.475  -0.062
 B      A, groups of three within 30 um     1,444    4.2937     4.3155     4.3119     2.374  0.436  -0.088
 C      A, groups of two within 20 um       1,892    4.2975     4.3176     4.3143     2.360  0.393  -0.073
 D      C, lead buf_8 ahead of the root     1,892    4.3033     4.3248     4.3082     2.455  0.393  -0.073
