@@ -97,7 +97,10 @@ ECO_PARASITICS = build/signoff/base_parasitics
 # session's delay cell behind smp_valid left PRI setup at -0.114 ns, since
 # that session sees neither PRI nor the slow corner)
 ECO_MODES      = shift red pri
-FLOW_ECO_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_parasitics.tcl eco_mode.tcl eco_route.tcl) \
+# A second round reads the extraction of the rerouted block and gives the
+# buffers behind long wires a larger cell (flow/scripts/eco_upsize.tcl)
+ECO_ROUTED_PARASITICS = build/signoff/eco_parasitics
+FLOW_ECO_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_upsize.tcl) \
                   $(wildcard constraints/*.sdc)
 ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_PARASITICS=$(abspath $(ECO_PARASITICS))/parasitics
 
@@ -122,6 +125,13 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash $(FLOW_WORK)/final.done
 	  CORNERS=slow ECO_MODE=pri ECO_INPUT=6_eco_$(lastword $(ECO_MODES))_fast.odb ECO_OUTPUT=6_eco_pri_slow.odb
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_INPUT=6_eco_pri_slow.odb
+	$(ECO_MAKE) do-6_report
+	-signoff run $(CONFIG) --only parasitics --out $(ECO_ROUTED_PARASITICS)
+	test -s $(ECO_ROUTED_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_upsize.tcl RUN_LOG_NAME_STEM=6_eco_upsize \
+	  UPSIZE_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/slow_1p08V_125C.spef
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_upsize \
+	  ECO_INPUT=6_eco_upsize.odb
 	$(ECO_MAKE) do-6_report
 	$(ECO_MAKE) do-gds
 	touch $@
