@@ -373,7 +373,8 @@ items.
        setup after placement +0.186 ns (run 013: +0.018 ns); run 016:
        setup +0.526 ns after the ECO. Run 016 left 16 far pins of long
        wires over 1.0 ns; repeaters halfway along them broke the ECO's
-       reroute (run 017), and that fix is open.
+       reroute, and a second ECO round with larger drivers passed
+       electrical in a partial sign-off (run 017, trial t3).
      - ``signoff run``, electrical; ``make clock-slew``
    * - L15
      - Shift hold exception too wide. The hold false path from the held

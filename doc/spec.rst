@@ -637,8 +637,10 @@ transitions grow from the placement estimate to the extraction. The ECO
 repairs them on the sign-off extraction of the routed block. The resizer
 judges a net by the slew at its driver, which a long wire hides, and run
 016 left 16 far pins up to 1.275 ns behind wire and fanout buffers. A
-repeater halfway along each such net broke the ECO's reroute (run 017),
-so that repair is still open.
+repeater halfway along each such net broke the ECO's reroute (run 017), so
+the ECO's second round instead extracts the rerouted block and gives each
+plain buffer that drives a load above 80% of its limit a cell two sizes
+larger, which keeps its routes, and reroutes again.
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

@@ -74,3 +74,28 @@ slack still passes in every mode and corner. The clock-pin slew check in
 typical and 0.187 ns at fast, all within 0.30 ns. Nothing else was run on
 this block: no DRC, LVS, switching simulation or other own check, and it
 is not a release.
+
+Second round on t2's block
+==========================
+
+Trial t3 took t2's routed block and the sign-off extraction of it, gave
+each plain buffer that drives a load above 80% of its limit a cell two
+sizes larger (``flow/scripts/eco_upsize.tcl``: 25 drivers, among them
+``fanout6893`` to ``sg13g2_buf_16`` and 21 wire and fanout buffers from
+``sg13g2_buf_8`` to ``sg13g2_buf_16``), and ran the same full reroute,
+which ended with no violation after its fifth iteration. ``signoff run
+--only parasitics,slack,electrical -j 8`` then read::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        57 of 57 items passed
+    figures: setup_slack_ns=0.519 hold_slack_ns=0.059
+
+The margin is small: on t3's extraction ``fanout6893`` still drives a far
+pin at 0.992 ns. A resized cell keeps its nets, so the reroute keeps their
+routes. Commit a445116 makes this round part of ``make eco``: after the
+first reroute the ECO extracts the block, runs ``eco_upsize.tcl`` and
+reroutes again, as t3 did by hand. No run has gone through that recipe, and
+nothing but the three checks above was run on t3's block: no DRC, LVS,
+clock or switching check, so t3 is not a release either.
+

@@ -110,8 +110,12 @@ on `scan_clk` ahead of the downlink test mux, the reroute routed clean
 (trial t2), and on that block `signoff run --only
 parasitics,slack,clocks,electrical` passed slack and clocks (the port skew
 in `shift` included) and failed electrical with 17 pins up to 1.272 ns;
-the clock-pin slew in `shift` read 0.244 ns at slow. Nothing else was run
-on that block. The far pins of long wires and the sink phase stay open in
+the clock-pin slew in `shift` read 0.244 ns at slow. A second round on
+that block (trial t3), which gave the buffers behind long wires a cell two
+sizes larger and rerouted, passed electrical 28 of 28 and slack 57 of 57
+in the same partial sign-off, and commit a445116 makes that round part of
+`make eco`. No full run has gone through the committed ECO, and on t2 and
+t3 only the checks named here were run. The sink phase stays open in
 `signoff/pending`. The records are `runs/015_limits_and_groups.rst`,
 `runs/016_release_candidate.rst` and `runs/017_eco_fixes.rst`. Release 1.2
 is not declared, and release 1.1 stays the hand-off.
