@@ -8,15 +8,17 @@
 # Groups of eight meet the kit's fanout limit. Repeaters and spans are in um.
 #
 # The cells are chosen by their rise and fall delays at their own load, so
-# that the tree keeps the reference's duty cycle. A lightly loaded buf_16
-# falls up to 9 ps slower than it rises, and a gate clone rises about 40 ps
-# slower than it falls. buf_4 also rises slower, so it drives the leaves, and
-# a buf_8 root offsets the trunk's buf_16 stages. With CLOCK_GATE_DRIVERS
-# set to 1, the gates and the leaves get drivers of their own, below.
+# that the tree keeps the reference's duty cycle (the specification's clock
+# section gives the Liberty figures). At slow, a lightly loaded buf_8 or
+# buf_16 falls about 8 ps slower than it rises, which lengthens the high
+# phase; a buf_4 at a leaf's load takes 20 to 24 ps from it, a buf_2 about
+# 0 to 2 ps, and a gate clone 22 ps plus about 0.7 ps per fF. The leaves are
+# therefore buf_2, and with CLOCK_GATE_DRIVERS at 1 (the default) each gate
+# clone drives an inverter pair that gives back most of the gate's loss.
 set trunk_buffer      sg13g2_buf_16
 set root_buffer       sg13g2_buf_8
-set leaf_buffer       sg13g2_buf_4
-set leaf_lead_buffer  sg13g2_buf_2
+set core_root_buffer  sg13g2_buf_16
+set leaf_buffer       sg13g2_buf_2
 set local_buffer      sg13g2_buf_4
 set repeater_spacing  500
 set group_size        8
@@ -116,36 +118,29 @@ foreach iterm [net_loads $core_net] {
 # -----------------------------------------------------------------------------
 # Each gate is cloned once for every group of its registers, with the same
 # enable and test enable. The original keeps the first group and moves to it.
-# By default each gate drives its group directly. The group size is set by
-# the gate's duty loss, not by its slew: an sg13g2_slgcp_1 rises slower than
-# it falls by about 23 ps plus 0.7 ps per fF of load at slow with a sharp
-# input (Liberty), and with groups of five within 40 um the clones took up
-# to 46 ps off their registers' high phase (runs 013 and 015). Groups of two
-# within 20 um keep a clone's load near 9 fF and its loss near 30 ps.
+# The group size is set by the gate's duty loss, not by its slew: an
+# sg13g2_slgcp_1 rises slower than it falls by about 22 ps plus 0.7 ps per
+# fF of load at slow with a sharp input (Liberty), and with groups of five
+# within 40 um the clones took up to 46 ps off their registers' high phase
+# (runs 013 and 015). Groups of two within 20 um keep a clone's load low;
+# without the pair below, routed, they still took up to 33 ps (run 016).
 #
-# CLOCK_GATE_DRIVERS = 1 builds the trial tree of the specification's open
-# item on the sink phase. An sg13g2_slgcp_1 rises slower than it falls, and
-# the more so the heavier its load: in run 012 the gate clones took 4 to
-# 44 ps off their registers' high phase at the slow corner, against 0 to
-# 27 ps for the leaf buffers, and set the shortest sink high phase of
-# 4.289 ns. In the trial each gate drives only an sg13g2_inv_2, which drives
-# an sg13g2_inv_8, which drives the group. The small inverter's slower rise
-# into the large one's input delays the group's falling edge, so that the
-# three stages take from the high phase about what a leaf does (Liberty at
-# 32 fF, fall less rise, slow, typical and fast: -21, -12 and -8 ps for the
-# gate and pair, -20, -10 and -8 ps for a leaf behind its own buf_2; the
-# gate alone at 24 fF: -36, -24 and -7 ps). Groups of eight within 60 um
-# then match the leaf buffers' groups.
+# With CLOCK_GATE_DRIVERS at 1 each gate clone drives only an sg13g2_inv_1,
+# which drives an sg13g2_inv_4, which drives the group. The small inverter's
+# slow rise into the larger one's input delays the group's falling edge,
+# which gives back most of the gate's loss (Liberty, fall less rise of the
+# three stages at 10 to 35 fF: -16 to -18 ps at slow, -8 to -10 at typical,
+# -6 to -7 at fast; the gate alone at 20 fF: -34, -23 and -14 ps). It holds
+# only while the gate drives the small inverter over a short wire: run 014's
+# pairs, moved up to 78 um away by the legaliser, lost as much as the gate
+# alone. The post-tree step therefore holds each gate and its pair side by
+# side (cts_repair.tcl). With 0 the gates drive their groups directly, as
+# in run 016.
 set ::gate_drivers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1}]
-if {$::gate_drivers} {
-  set gate_group_size 8
-  set gate_group_span 60
-} else {
-  set gate_group_size 2
-  set gate_group_span 20
-}
-set ::duty_first    sg13g2_inv_2
-set ::duty_second   sg13g2_inv_8
+set gate_group_size 2
+set gate_group_span 20
+set ::duty_first    sg13g2_inv_1
+set ::duty_second   sg13g2_inv_4
 set ::duty_pairs    {}
 
 # The pair goes between a gate's output and the net of its group
@@ -242,26 +237,11 @@ foreach gate_clock $gate_pins {
 # -----------------------------------------------------------------------------
 # Leaf buffers
 # -----------------------------------------------------------------------------
-# In the trial tree each leaf buffer is driven by an sg13g2_buf_2 beside it.
-# The pair takes about as long as a gate clone and its inverters (Liberty,
-# slow corner: 0.28 against 0.31 ns), so gated and free registers stay
-# level, and its share of the high phase matches theirs, where an
-# sg13g2_buf_4 alone takes 4 ps more at every corner.
+# An sg13g2_buf_2 drives each group of eight registers. At 25 to 35 fF it
+# keeps the high phase within 2.4 ps at every corner, where the buf_4 of
+# run 016 took 22 to 24 ps at slow, and it takes about as long (0.16 ns).
 set leaf_buffers [buffer_level $core_net $flop_pins $leaf_buffer clock_leaf $group_size $group_span]
-set leaf_leads {}
-foreach leaf_input $leaf_buffers {
-  if {!$::gate_drivers} {
-    lappend leaf_leads $leaf_input
-    continue
-  }
-  set leaf [$leaf_input getInst]
-  set lead [add_cell $leaf_lead_buffer [$leaf getName]_lead [$leaf getLocation]]
-  $leaf_input disconnect
-  [input_pin $lead] connect $core_net
-  drive $lead [list $leaf_input] [$leaf getName]_lead
-  lappend leaf_leads [input_pin $lead]
-}
-lappend leaf_inputs {*}$leaf_leads
+lappend leaf_inputs {*}$leaf_buffers
 
 # SRAM clock pins get a buffer of their own, which the post-tree step moves
 # up the tree so that the SRAMs are clocked early
@@ -274,6 +254,8 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # stands between them: lightly loaded, it lengthens the high phase by about
 # 8 ps at slow, 7 at typical and 3 at fast (Liberty), which the gated
 # registers need at slow and the gates' own low phase allows at typical.
+# The root itself is a buf_16, which drives the first trunk wire about
+# 0.024 ns faster than a buf_8 (run 019's trials, placed tree).
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }
@@ -281,7 +263,7 @@ set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
 lassign [$combine getLocation] x y
 set root_lead [add_cell $root_buffer clock_root_lead [list $x [expr {$y - 2 * $row_height}]]]
 [input_pin $root_lead] connect $core_net
-set root [add_cell $root_buffer clock_root [list $x [expr {$y - 4 * $row_height}]]]
+set root [add_cell $core_root_buffer clock_root [list $x [expr {$y - 4 * $row_height}]]]
 [input_pin $root] connect [drive $root_lead {} clock_root_lead]
 set root_net [drive $root {} clock_root]
 
@@ -473,9 +455,8 @@ foreach inst $clock_cells {
 $core_net setDoNotTouch 1
 
 # The inverter pairs behind the gates are chosen for their rise and fall
-# delays, so repair must not resize them. The leaf buffers' drivers are the
-# tree builder's sinks, which it must reconnect, so they stay free like the
-# leaf buffers and the gates. global_connect skips an instance marked do not
+# delays, so repair must not resize them. The gates stay free, since the
+# tree builder must reconnect their clock pins. global_connect skips an instance marked do not
 # touch ("[WARNING ODB-0383] ... is marked do not touch and will be skipped
 # in global connections", run 014), so the pairs join the supply nets first.
 if {$::gate_drivers} {

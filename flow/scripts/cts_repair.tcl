@@ -16,92 +16,107 @@ if {[llength $unclocked] > 0} {
   error "Clock tree: [llength $unclocked] clock pins left without a net, first [lrange $unclocked 0 4]"
 }
 
-# In the trial tree (CLOCK_GATE_DRIVERS = 1) the inverter behind each gate
-# clone holds its rise and fall balance only on a short net from the gate:
-# the weak gate loaded by a long wire rises later still. On run 012's
-# placement the legaliser put one in ten of them over 40 um from its gate,
-# since the registers around the gates leave about 2% of the sites free,
-# and moving them onto their gates changed nothing. Each such inverter
-# therefore trades places with the nearest ordinary logic cell within about
-# 40 um of its gate, in three rounds, each followed by legalisation with the
-# gates and their inverters held. Repair after the tree then times the
-# moved logic.
-proc swap_inverters {} {
+# With CLOCK_GATE_DRIVERS at 1 each gate clone drives an inverter pair, which
+# holds its rise and fall balance only on a short net from the gate. The
+# registers around the gates leave about 2% of the sites free, and the
+# legaliser put the pairs of run 014 up to 78 um from their gates; trading
+# places with nearby logic (run 019's first trials) still left a tenth of
+# them over 36 um away, and those lost as much as a gate alone. Each gate
+# and its pair are therefore set side by side in the gate's row, or in the
+# nearest row within four that has room within 40 um, and held there
+# (LOCKED) for the rest of the flow. The legaliser then moves the logic
+# that was in their way, and repair after the tree times it.
+proc place_triples {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cell_size [expr {20 * $dbu}]
-  set grid {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
-    if {[$master isSequential]} continue
-    set name [$inst getName]
-    if {[string match clk* $name] || [string match clock_* $name] || [string match *_duty_* $name] || [string match u_clock.* $name]} continue
-    lassign [$inst getLocation] x y
-    dict lappend grid "[expr {$x / $cell_size}] [expr {$y / $cell_size}]" $inst
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  # Fixed cells and held triples, per row
   set taken {}
-  set swapped 0
-  set left {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] in {PLACED NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # Macros and blockages with their halo (tree_cells.tcl)
+  set macros $::blocked
+  set placed 0
+  set moved_gates 0
+  set failed {}
+  set triples {}
   foreach inst [$block getInsts] {
     if {![string match *_duty_a [$inst getName]]} continue
+    set b [$block findInst [string range [$inst getName] 0 end-1]b]
     set gate ""
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
     }
     lassign [$gate getLocation] gx gy
-    lassign [$inst getLocation] ix iy
-    if {abs($gx - $ix) + abs($gy - $iy) <= 4 * $dbu + [[$gate getMaster] getWidth]} continue
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    set cx [expr {$gx / $cell_size}]
-    set cy [expr {$gy / $cell_size}]
-    foreach dx {-2 -1 0 1 2} {
-      foreach dy {-2 -1 0 1 2} {
-        set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
-        if {![dict exists $grid $key]} continue
-        foreach other [dict get $grid $key] {
-          if {[dict exists $taken $other]} continue
-          set other_width [[$other getMaster] getWidth]
-          if {$other_width < $width} continue
-          lassign [$other getLocation] ox oy
-          set cost [expr {abs($ox - $gx) + abs($oy - $gy) + 4 * ($other_width - $width)}]
-          if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $other] }
+    set wg [[$gate getMaster] getWidth]
+    set wa [[$inst getMaster] getWidth]
+    set wb [[$b getMaster] getWidth]
+    set width [expr {$wg + $wa + $wb}]
+    set height [[$gate getMaster] getHeight]
+    set best ""
+    foreach r {0 1 -1 2 -2 3 -3 4 -4} {
+      set y [expr {$gy + $r * $height}]
+      if {![dict exists $rows $y]} continue
+      if {$best ne "" && abs($r) * $height >= [lindex $best 0]} break
+      set segments [dict get $rows $y]
+      set row_orient [lindex $segments 0 2]
+      set row_taken [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      for {set step 0} {$step <= 40 * [$block getDbUnitsPerMicron] / $site} {incr step} {
+        set cost [expr {$step * $site + abs($r) * $height}]
+        if {$best ne "" && $cost >= [lindex $best 0]} break
+        set hit ""
+        foreach sign {-1 1} {
+          set x0 [expr {$gx + $sign * $step * $site}]
+          set x1 [expr {$x0 + $width}]
+          set inside 0
+          foreach segment $segments {
+            if {$x0 >= [lindex $segment 0] && $x1 <= [lindex $segment 1]} { set inside 1; break }
+          }
+          if {!$inside} continue
+          set clash 0
+          foreach interval $row_taken {
+            lassign $interval t0 t1
+            if {$x0 < $t1 && $x1 > $t0} { set clash 1; break }
+          }
+          if {!$clash} {
+            foreach m $macros {
+              lassign $m m0 n0 m1 n1
+              if {$x0 < $m1 && $x1 > $m0 && $y < $n1 && $y + $height > $n0} { set clash 1; break }
+            }
+          }
+          if {!$clash} { set hit $x0; break }
         }
+        if {$hit ne ""} { set best [list $cost $hit $y $row_orient]; break }
       }
     }
-    if {$best eq ""} { lappend left [$inst getName]; continue }
-    set other [lindex $best 1]
-    dict set taken $other 1
-    set inst_point [$inst getLocation]
-    set inst_orient [$inst getOrient]
-    $inst setOrient [$other getOrient]
-    $inst setLocation {*}[$other getLocation]
-    $other setOrient $inst_orient
-    $other setLocation {*}$inst_point
-    incr swapped
+    set found ""
+    if {$best ne ""} { lassign $best cost found found_y orient }
+    if {$found eq ""} { lappend failed [$gate getName]; continue }
+    if {$found != $gx || $found_y != $gy} { incr moved_gates }
+    foreach cell [list $gate $inst $b] offset [list 0 $wg [expr {$wg + $wa}]] {
+      $cell setOrient $orient
+      $cell setLocation [expr {$found + $offset}] $found_y
+      $cell setPlacementStatus LOCKED
+    }
+    dict lappend taken $found_y [list $found [expr {$found + $width}]]
+    lappend triples $gate $inst $b
+    incr placed
   }
-  return [list $swapped $left]
+  puts [format "Gate triples: %d held beside their gates, %d gates moved, %d without room (%s)" $placed $moved_gates [llength $failed] [lrange $failed 0 4]]
+  return $triples
 }
 
 if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} {
-  for {set round 1} {$round <= 3} {incr round} {
-    lassign [swap_inverters] swapped left
-    set fixed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ([string match *_duty_a [$inst getName]] || [$inst findITerm GCLK] ne "NULL")} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-      }
-    }
-    detailed_placement
-    foreach inst $fixed {
-      $inst setPlacementStatus PLACED
-    }
-    puts [format "Gate inverters: round %d, %d moved beside their gates, %d without a cell to trade" $round $swapped [llength $left]]
-  }
+  set ::gate_triples [place_triples]
+  detailed_placement
   set distances {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *_duty_a [$inst getName]]} continue
@@ -190,16 +205,17 @@ puts "FIGURE clock_fanout_clones $split_count"
 # Each SRAM clock buffer is tried on its own net and on up to three nets
 # above it, and is left where its SRAM is clocked closest to sram_lead ns
 # ahead of the mean flop arrival without leaving the skew window below the
-# latest flop. Only buf_4 is used: buf_1 and the delay cells fall 20 to
-# 60 ps slower than they rise, which shortens the SRAM's low clock phase
-# below the 4.3 ns that the mode switch must keep. The trunk, which carries
+# latest flop. Only buf_2 is used, the leaves' cell: buf_1 and the delay
+# cells fall 20 to 60 ps slower than they rise, which shortens the SRAM's
+# low clock phase below the 4.3 ns that the mode switch must keep, and
+# buf_4 takes 20 ps or more from its high phase at slow. The trunk, which carries
 # a wiring rule, and nets that already drive eight loads are never tapped.
 # The window leaves room below the 0.6 ns limit for the growth of skew from
 # placement to extraction (0.483 to 0.539 ns on run 010, window 0.45).
 # The hook runs inside a procedure, so the two bounds are global.
 set sram_lead    0.2
 set skew_window  0.40
-set sram_buffers {sg13g2_buf_4}
+set sram_buffers {sg13g2_buf_2}
 
 set flop_arrivals {}
 foreach pin [all_registers -clock_pins] {
