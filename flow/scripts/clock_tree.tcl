@@ -12,13 +12,17 @@
 # section gives the Liberty figures). At slow, a lightly loaded buf_8 or
 # buf_16 falls about 8 ps slower than it rises, which lengthens the high
 # phase; a buf_4 at a leaf's load takes 20 to 24 ps from it, a buf_2 about
-# 0 to 2 ps, and a gate clone 22 ps plus about 0.7 ps per fF. The leaves are
-# therefore buf_2, and with CLOCK_GATE_DRIVERS at 1 (the default) each gate
-# clone drives an inverter pair that gives back most of the gate's loss.
+# 0 to 2 ps, and a gate clone 22 ps plus about 0.7 ps per fF. By default
+# (CLOCK_GATE_DRIVERS at 0) the leaves are buf_4, which matches the gate
+# clones' loss, and the root a buf_8: the tree of runs 016 and 018. With
+# CLOCK_GATE_DRIVERS at 1 (run 019's trial g, run 020) the leaves are buf_2,
+# the root a buf_16, and each gate clone drives an inverter pair that gives
+# back most of the gate's loss.
+set ::gate_drivers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1}]
 set trunk_buffer      sg13g2_buf_16
 set root_buffer       sg13g2_buf_8
-set core_root_buffer  sg13g2_buf_16
-set leaf_buffer       sg13g2_buf_2
+set core_root_buffer  [expr {$::gate_drivers ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+set leaf_buffer       [expr {$::gate_drivers ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
 set local_buffer      sg13g2_buf_4
 set repeater_spacing  500
 set group_size        8
@@ -134,9 +138,9 @@ foreach iterm [net_loads $core_net] {
 # only while the gate drives the small inverter over a short wire: run 014's
 # pairs, moved up to 78 um away by the legaliser, lost as much as the gate
 # alone. The post-tree step therefore holds each gate and its pair side by
-# side (cts_repair.tcl). With 0 the gates drive their groups directly, as
-# in run 016.
-set ::gate_drivers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1}]
+# side (cts_repair.tcl). The held cells crowded the dense register groups
+# of u_alloc.u_table, and run 020 stopped in global route on congestion
+# there, so the default (0) keeps the gates driving their groups directly.
 set gate_group_size 2
 set gate_group_span 20
 set ::duty_first    sg13g2_inv_1
@@ -237,9 +241,9 @@ foreach gate_clock $gate_pins {
 # -----------------------------------------------------------------------------
 # Leaf buffers
 # -----------------------------------------------------------------------------
-# An sg13g2_buf_2 drives each group of eight registers. At 25 to 35 fF it
-# keeps the high phase within 2.4 ps at every corner, where the buf_4 of
-# run 016 took 22 to 24 ps at slow, and it takes about as long (0.16 ns).
+# The leaf cell drives each group of eight registers. At 25 to 35 fF a
+# buf_2 keeps the high phase within 2.4 ps at every corner, where a buf_4
+# takes 22 to 24 ps at slow, in about the same time (0.16 ns).
 set leaf_buffers [buffer_level $core_net $flop_pins $leaf_buffer clock_leaf $group_size $group_span]
 lappend leaf_inputs {*}$leaf_buffers
 
@@ -254,8 +258,8 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # stands between them: lightly loaded, it lengthens the high phase by about
 # 8 ps at slow, 7 at typical and 3 at fast (Liberty), which the gated
 # registers need at slow and the gates' own low phase allows at typical.
-# The root itself is a buf_16, which drives the first trunk wire about
-# 0.024 ns faster than a buf_8 (run 019's trials, placed tree).
+# With CLOCK_GATE_DRIVERS at 1 the root itself is a buf_16, which drives the
+# first trunk wire about 0.024 ns faster than a buf_8 (run 019, placed).
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }

@@ -205,17 +205,17 @@ puts "FIGURE clock_fanout_clones $split_count"
 # Each SRAM clock buffer is tried on its own net and on up to three nets
 # above it, and is left where its SRAM is clocked closest to sram_lead ns
 # ahead of the mean flop arrival without leaving the skew window below the
-# latest flop. Only buf_2 is used, the leaves' cell: buf_1 and the delay
-# cells fall 20 to 60 ps slower than they rise, which shortens the SRAM's
-# low clock phase below the 4.3 ns that the mode switch must keep, and
-# buf_4 takes 20 ps or more from its high phase at slow. The trunk, which carries
+# latest flop. Only the leaves' cell is used (buf_4, or buf_2 with
+# CLOCK_GATE_DRIVERS at 1): buf_1 and the delay cells fall 20 to 60 ps
+# slower than they rise, which shortens the SRAM's low clock phase below
+# the 4.3 ns that the mode switch must keep. The trunk, which carries
 # a wiring rule, and nets that already drive eight loads are never tapped.
 # The window leaves room below the 0.6 ns limit for the growth of skew from
 # placement to extraction (0.483 to 0.539 ns on run 010, window 0.45).
 # The hook runs inside a procedure, so the two bounds are global.
 set sram_lead    0.2
 set skew_window  0.40
-set sram_buffers {sg13g2_buf_2}
+set sram_buffers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
 
 set flop_arrivals {}
 foreach pin [all_registers -clock_pins] {
