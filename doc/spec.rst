@@ -511,6 +511,21 @@ and an ``sg13g2_buf_8`` root offsets the trunk's ``sg13g2_buf_16`` stages.
 With the earlier ``sg13g2_buf_16`` root and ``sg13g2_buf_2`` leaves the
 high phase at the sinks spread from 4.339 to 4.414 ns at the slow corner.
 
+On run 016's routed block (sign-off extraction, slow) the trunk and the
+tree builder's levels, with the lead buffer, left the high phase within
+3 ps of the combining stage's, and the whole loss came from the last stage:
+30.5 ps in a ``buf_4`` leaf and 33.2 ps in a gate clone. The slow Liberty
+gives a ``buf_4`` at a leaf's 10 to 35 fF 20 to 24 ps of loss, a ``buf_2``
+-2.4 to +2.7 ps in about the same time, and a gate clone followed by an
+``sg13g2_inv_1`` and an ``sg13g2_inv_4`` 16 to 18 ps whatever its load.
+``CLOCK_GATE_DRIVERS=1`` builds that tree (``buf_2`` leaves and SRAM clock
+buffers, a ``buf_16`` root, each gate and its pair set side by side and
+held): on the placed tree it read 4.3435 ns at the slow sinks against
+4.3248 ns and 2.522 ns of latest arrival against 2.455 ns (run 019, trial
+g), but the held cells crowded the register groups of ``u_alloc.u_table``
+and global routing did not converge (run 020). It stays off until the pairs'
+room is kept before placement.
+
 The tree is built by the project's own script ahead of the tree builder, as
 listed in the following table. The mux cells are fixed in place and never
 resized, and no buffer stands between a test mux and its gate.
