@@ -272,15 +272,17 @@ long-run-%:
 # The whole block from a clean checkout to GDS, the hand-off views, the own
 # checks and the sign-off command. Every step runs even when one misses. The
 # sign-off command starts once the ECO is done and runs beside the views and
-# the own checks (its log is build/signoff.log); the switching simulation
-# reads the views' extraction of the final block.
+# the own checks (its log is build/signoff.log). The clock checks and the
+# switching simulation read the views' extraction of the final block, which
+# is sign-off's: on run 018 the flow's extraction read the core_clk
+# insertion 0.09 ns shorter (2.610 against 2.701 ns).
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco || exit 1; \
 	signoff run $(CONFIG) -j $(CORES) --record > build/signoff.log 2>&1 & signoff=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks SPEF='$(VIEW_PARASITICS)/{corner}.spef' || status=1; \
 	$(MAKE) --no-print-directory -j3 switching SWITCH_PARASITICS=$(VIEW_PARASITICS) > build/switching.log 2>&1 & \
 	switching=$$!; \
 	$(MAKE) --no-print-directory long-runs > build/long_runs.log 2>&1 & long_runs=$$!; \
