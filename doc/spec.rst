@@ -172,24 +172,25 @@ gate open and the RED gate shut.
 The floor for any ``core_clk`` high or low phase is 4.3 ns, held at every
 flop and SRAM clock pin. A ``clk_pri`` with 50% duty gives 4.34 ns phases,
 so the reference, the mux and the tree share 40 ps. The budget is split as
-follows, beside what the switching simulations of runs 009 and 013 read at
-the slow corner, where the tree takes most from the high phase.
+follows, beside what the switching simulations of runs 009, 013 and 018
+read at the slow corner, where the tree takes most from the high phase.
 
-=============================================== ============ ============== ==============
-Item                                            Budget (ps)  Run 009, slow  Run 013, slow
-=============================================== ============ ============== ==============
-Reference duty error, 0.1% of 8.68 ns                9           9              9
-Mux path, fall delay less rise delay                 12          2              0
-Tree, difference of fall and rise delay              19          53             41
-Total, either phase                                  40          62             50
-=============================================== ============ ============== ==============
+=============================================== ============ ============== ============== ==============
+Item                                            Budget (ps)  Run 009, slow  Run 013, slow  Run 018, slow
+=============================================== ============ ============== ============== ==============
+Reference duty error, 0.1% of 8.68 ns                9           9              9              9
+Mux path, fall delay less rise delay                 12          2              0              6
+Tree, difference of fall and rise delay              19          53             41             38
+Total, either phase                                  40          62             50             53
+=============================================== ============ ============== ============== ==============
 
 On the placed tree, with estimated wires, the mux and the tree together
 moved a sink's high phase by -36 ps to +6 ps at the slow corner. Routed,
-the shortest high phase at a sink reads 4.290 ns in run 013 (see the open
-items). The free sinks take at most 28 ps of the high phase at slow, and
-the sinks behind a gate clone up to 44 ps, because an ``sg13g2_slgcp_1``
-with its group's 20 to 30 fF rises 36 to 44 ps slower than it falls.
+the shortest high phase at a sink reads 4.290 ns in run 013 and 4.287 ns
+in run 018, release 1.2 (see the open items). In run 018 the free sinks
+take at most 31 ps of the high phase at slow, and the sinks behind a gate
+clone up to 37 ps, because an ``sg13g2_slgcp_1`` with its two registers
+rises about 33 ps slower than it falls, routed.
 
 The test mux, clock gate, inverter and NAND are chosen so that
 their summed fall-minus-rise delay stays within 15 ps at every corner, which
@@ -457,7 +458,8 @@ The ``core_clk`` tree starts at the mux beside the keep-out, about 1.1 mm
 from the centre of its sinks and about 2.3 mm from the farthest sink
 (``u_bank0_ram``). Insertion delay from either reference port through the
 mux to every flop and SRAM clock pin must be 2.7 ns or less, read at the
-slow corner with the 5% late derate. The budget before derate is therefore
+slow corner with the 5% late derate on the sign-off extraction (the flow's
+reads routed clock nets about 0.09 ns faster). The budget before derate is therefore
 2.7 / 1.05 = 2.57 ns, taken as 2.55 ns (2.68 ns derated) and split as in the
 following table, beside the path to the latest sink of run 011 (routed,
 flow extraction, slow corner).
@@ -804,8 +806,9 @@ survivors in control logic, extra power RAM reads outside the power pass
 and the search land only in values that are loaded again before use, and a
 sequencer start while the search runs needs strobes closer than one sweep,
 which the interface does not support. A PPS edge that ignores the
-half-second test needs half a second of simulated time, and it is covered
-by ``+test=pps_second`` among the long runs.
+half-second test needs half a second of simulated time; ``+test=pps_second``
+among the long runs checks that edge, but it has not been run against the
+mutant.
 
 11.1 Own Checks
 ===============

@@ -32,9 +32,12 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 015    627c62e, trials A-E    global route     +0.001   --       --       0         --     --
 016    f755ea1                GDS, sign-off    +0.526*  --       +0.060*  0         0      811,563
 017    05f2c15, on run 016    ECO route, stop  --       --       --       --        --     --
+018    e1f3910                GDS, sign-off    +0.519   0.000    +0.059   0         0      811,539
+019    e1f3910, trials a-i    tree, global rt  --       --       --       --        --     --
+020    ed45fa0                global rt, stop  -0.116   -28.9    --       60*       --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
-Run 011's sign-off was still running when its session ended (marked *):
+Run 011's sign-off was still running when its session ended (marked \*):
 DRC and the other long checks have no figure, and the cell area comes from
 the sign-off's report, which was not written. Run 010 was a trial from run
 009's placed database through the ECO, judged by the tree check.
@@ -49,9 +52,20 @@ Run 015 was a set of trials to the placed tree and global route for the
 transition limits and the gate groups; its slack is trial D's after global
 route's repair (``runs/015_limits_and_groups.rst``).
 
-Run 016's slack is the ECO's last PRI session at slow (marked *), since its
+Run 016's slack is the ECO's last PRI session at slow (marked \*), since its
 sign-off command passed slack in every mode and corner but failed
 electrical and clocks, and its area is the own utilisation check's cell
 area (``runs/016_release_candidate.rst``). Run 017 ran the ECO of commit
 05f2c15 on run 016's routed block and was stopped in its detailed route
 (``runs/017_eco_fixes.rst``).
+
+Run 018 is release 1.2: ``make signoff`` from a clean clone at commit
+e1f3910, whose sign-off command said SIGNOFF PASS; its slack is sign-off's,
+and its switching simulation missed the slow sink phase
+(``runs/018_release.rst``). Run 019 was a set of trials to the placed tree
+for the sink phase, one of them also to global route
+(``runs/019_gate_pairs_held.rst``). Run 020 built run 019's trial g with
+``make signoff`` and was stopped in global route: its slack is the
+stage's repair at the end, and its overflow (marked \*) the 60 regions of
+the last incremental route's congestion report
+(``runs/020_gate_pairs_route.rst``).
