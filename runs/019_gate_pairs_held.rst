@@ -8,8 +8,10 @@ commit e1f3910 with run 016's placement copied in (its synthesis,
 floorplan and placement stamps matched), a changed tree script, and
 ``make build/flow/cts.done`` with ``FLOW_CORES`` 3. The figures below are
 ``tools/clock_phase.tcl`` and a per-sink split of the same figures, in
-``pri``, one corner at a time, on placement estimates. No trial was routed;
-the trial that was chosen is built by run 020.
+``pri``, one corner at a time, on placement estimates. Trial i is commit
+3f746c5 with ``CLOCK_GATE_DRIVERS`` at 1 and groups of four, taken to global
+route with ``FLOW_CORES`` 4. No trial went past global route; trial g was
+built by run 020.
 
 Where the routed tree loses the high phase
 ==========================================
@@ -66,6 +68,7 @@ e      c with each gate and its pair held side by side   4.3417    4.3104 / 4.30
 f      e with inv_8                                      4.3508    4.3106 / 4.3058 / 4.3226  4.3769    2.608  -1.197
 g      e with a buf_16 root                              4.3435    4.3086 / 4.3066 / 4.3224  4.3768    2.522  -0.183
 h      f with a buf_16 root and no lead buffer           4.3638    4.2975 / 4.2990 / 4.3160  4.3836    2.521  -1.197
+i      g with four registers to a clone within 30 um     4.3467    4.3044 / 4.3031 / 4.3189  4.3793    2.535  +0.010
 =====  ================================================  ========  ========================  ========  =====  ======
 
 Trials a and b halved the gate clones (788) and deepened the tree builder's
@@ -95,6 +98,20 @@ gated path grows by 0.06 ns, the sinks' high phase at typical rises to
 Without the lead buffer (h) the buf_16 root, driven by the combining
 ``sg13g2_nand2_2``, slowed that cell's fall and stretched the whole tree,
 so that the gates' low phase fell below 4.3 ns at slow and typical.
+
+Trial i, run after run 020 had stopped (see its record), gives each clone
+four registers within 30 um: 1,341 clones and 2,790 pair inverters in place
+of 1,946 and 3,892. In the window of ``u_alloc.u_table`` that run 020
+crowded (x 640 to 740 um, y 400 to 480 um) its tree step's database holds
+84.4% of cell area (run 016: 75.4%, trial g: 95.8%). The lighter tree
+stretched the gates' clock pins further, so the gates' low phase at
+typical fell to 4.3031 ns and the sinks' longest high phase at typical rose
+to 4.3793 ns, both within 1 to 3 ps of what the routed block and the
+simulation would need. Its global route (``FLOW_CORES`` 4) had no overflow
+at first (39.23% of the resources), its repair started from -1.337 ns
+(run 016: -1.472 ns) and met setup in 133 s, and the last incremental route
+stopped with ``GRT-0232`` on one region over by one track (x 475 to 482 um,
+y 461 to 468 um), after 26 minutes in all.
 
 Outcome
 =======
