@@ -99,3 +99,12 @@ Release run
 After ``make signoff``, ``signoff run --release`` ran on the same
 database in the build clone (``-j 8``, ``--out build/signoff_release``),
 with the ``runs/signoff.csv`` that the main run had written.
+It took about 40 minutes and said::
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+Its record check passed 19 of 19 figures. Run 018 is release 1.2. The open
+sink phase and the insertion on the sign-off extraction are own-check
+targets, which the release bars do not read; the integration notes state
+both.

@@ -9,33 +9,43 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 013](doc/layout.png)
+![Routed layout, run 018](doc/layout.png)
 
-The picture is the routed block of run 013 after its ECO, made by
-`flow/scripts/picture.tcl` as `make final-picture` runs it.
+The picture is the routed block of run 018 (release 1.2) after its ECO,
+made by `flow/scripts/picture.tcl` as `make final-picture` runs it.
 
 ## Status
 
-Run 013 took the block from a clean checkout at commit 095aa81 through
-the flow, the ECO and `make signoff`, and its sign-off command ended with
-**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
-faults and record not applicable in the build clone). Every timing item
-is met in `pri`, `red` and `shift` at every corner, and structure,
-crossings, equivalence, LVS, DRC (no waiver), IR drop, gate-level
-simulation and the mutants (26 of 30, 16 of 20 in control logic) pass. The own checks pass on the same database: clock
-insertion and skew, utilisation, GDS keep-out, scan shift through all
-eight chains, four-state reset, the views comparison and the switching
-simulation's records (128 of 128 at every corner, none lost or
-corrupted), and the long bench runs pass.
+Run 018 took the block from a clean checkout at commit e1f3910 through
+the flow, the ECO's two rounds and `make signoff`, and its sign-off
+command ended with **SIGNOFF PASS** (28 checks passed; lock, frozen,
+rebuilt, levels, faults and record not applicable in the build clone).
+Every timing item is met in `pri`, `red` and `shift` at every corner
+(setup +0.519 ns, hold +0.059 ns), with transition limits of 1.0 ns on
+every pin and 0.30 ns on clock paths at slow in every mode's SDC, and
+electrical, clocks, structure, crossings, equivalence, LVS, DRC (no
+waiver), IR drop, gate-level simulation and the mutants (26 of 30, 17 of
+20 in control logic) pass. The own checks that `make signoff` ran pass:
+clock insertion and skew (on the flow's extraction), clock-pin slew in
+every mode and corner, the `shift` hold exceptions, utilisation, GDS
+keep-out, scan shift through all eight chains, four-state reset, the views
+comparison, the switching simulation's records (128 of 128 at every
+corner) and the long bench runs.
 
-One target is missed: the switching simulation reads the shortest
-`core_clk` high phase at a sink as **4.290 ns** at the slow corner against
-4.3 ns (typical and fast pass). The loss is in the kit's only scan clock
-gate, whose rise is 36 to 44 ps slower than its fall at its load. It
-stays in `signoff/pending` with the four attempts that missed it.
+Two targets are missed:
 
-Release 1.1 is made from run 013: `signoff run --release` on its
-database said SIGNOFF PASS (below).
+- the switching simulation reads the shortest `core_clk` high phase at a
+  sink as **4.287 ns** at the slow corner against 4.3 ns (typical and fast
+  pass). Five attempts have missed it; the fifth (a pair of inverters held
+  beside each gate clone) raised the placed tree's figure by 19 ps but did
+  not route (runs 019 and 020);
+- `core_clk` insertion reads **2.701 ns** in PRI and **2.703 ns** in RED on
+  the sign-off extraction against 2.7 ns. `make signoff` ran the check on
+  the flow's extraction (2.610 ns) and passed; the sign-off extraction was
+  read by hand after it, and from commit 80adbd7 `make signoff` reads it.
+
+Both stand in `signoff/pending`. Release 1.2 is made from run 018:
+`signoff run --release` on its database said SIGNOFF PASS (below).
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -47,82 +57,86 @@ SRAM, with the keep-out at x 1,282.56 to 1,711.20 um and y 1,028.16 to
 failing test.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 013 (commit 095aa81, `runs/013_signoff.rst`) and names the
+figures of run 018 (commit e1f3910, `runs/018_release.rst`) and names the
 check behind each.
 
-| Target | Limit | Measured (run 013) | Check |
+| Target | Limit | Measured (run 018) | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.041 ns (recovery), setup +0.042 ns | `signoff run`, slack |
+| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.519 ns | `signoff run`, slack |
 | Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
-| Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.069 ns | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | 2.599 ns PRI, 2.608 ns RED | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.397 ns | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.053 ns, 0.069 ns | `make clock-tree` |
+| Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.059 ns | `signoff run`, slack |
+| `core_clk` insertion from either reference | <= 2.7 ns | **2.701 ns PRI, 2.703 ns RED** (flow's extraction 2.610, 2.612 ns) | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.578 ns (flow's extraction 0.552 ns) | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.056 ns, 0.059 ns | `make clock-tree` |
+| Transition at slow, every mode | 1.0 ns on pins, 0.30 ns on clock paths | met; clock pins 0.267 ns at slow, 0.206 typical, 0.173 fast | `signoff run`, electrical; `make clock-slew` |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, 28 of 28 items | `signoff run`, electrical |
 | Clocked and constrained registers | every register | met | `signoff run`, structure, crossings, constrained |
+| Hold false paths inside `shift` | end at scan D pins with SCE at 1 | met, 602 endpoints | `make shift-exceptions` |
 | Static IR drop per rail | <= 2.5% | met | `signoff run`, ir |
-| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.330 ns or more; sinks high **4.290 ns** slow, 4.314 typical, 4.318 fast; low 4.328, 4.314, 4.323; clock gates low 4.308, 4.303, 4.315 | `make switching` |
+| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.325 ns or more; sinks high **4.287 ns** slow, 4.317 typical, 4.322 fast; low 4.346, 4.322, 4.325; clock gates low 4.324, 4.308, 4.314 | `make switching` |
 | Records across the 200 switches | none lost or corrupted | 128 of 128 checked at every corner, none lost, corrupted or repeated | `make switching` |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast (run 009, same mux) | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | bench `+test=workload` |
 | Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
-| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 64.4% in the layout | `make utilisation` |
+| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 67.1% in the layout | `make utilisation` |
 | Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff run`, mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff run`, mutants |
 | Scan shift through every chain | 8 chains | 8 of 8 shift (5,369 flops) | `make scan-shift` |
 | DRC and LVS, no waiver | clean | clean, no waiver (DRC 3 of 3 decks, LVS 16 of 16) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
-the routed block with the sign-off extraction (`make clock-tree` with
-`SPEF` set to it; `make signoff` runs the check on the flow's extraction,
-which reads 2.510 ns and 0.366 ns). Run records are in `runs/`;
-run 013's is `runs/013_signoff.rst`, run 014's (the trial tree) is
-`runs/014_gate_drivers.rst`, and run 009's, release 1.0, is
-`runs/009_release.rst`.
+the routed block with the sign-off extraction (`make clock-tree` and
+`make clock-slew` with `SPEF` set to the views' SPEF, as `make signoff`
+does from commit 80adbd7). Run records are in `runs/`; run 018's is
+`runs/018_release.rst`, run 013's (release 1.1) `runs/013_signoff.rst`,
+and run 009's (release 1.0) `runs/009_release.rst`.
 
-## After release 1.1
+## After release 1.2
 
-The committed flow now differs from release 1.1's, and no run of it has
-been signed off yet. The constraints of every mode set transition limits
-(1.0 ns on every pin and 0.30 ns on clock paths, at slow), the reset nets
-get buffer trees, the gate clones drive two registers each behind a lead
-buffer at the clock root, an own check tests the `shift` hold false
-paths (and narrowed one of them, which also covered 307 scan paths), and
-the bench passes `+test=reseed` at every noise seed and kills one more
-mutant with `+test=window` (26 of 30, 17 of 20 in control logic). Run 016,
-`make signoff` from a clean clone at commit f755ea1, met setup by
-0.526 ns after the ECO (run 013: 0.123 ns) and passed slack, LVS, DRC and
-the other sign-off checks but two, so its verdict was **SIGNOFF FAIL**:
+The commits after e1f3910 change documents, run records, `make signoff`
+and the tree script:
 
-- electrical: 16 pins over the 1.0 ns data limit at slow (worst 1.275 ns),
-  at the far ends of long wires that the resizer judges by their driver;
-- clocks: in `shift` the `dl_clk` port registers ran 1.459 ns ahead of the
-  mean port register against 1.2 ns;
-- and, of the own checks, the clock-pin slew in `shift` at slow (0.348 ns
-  on two `scan_clk` repeaters) and the sink phase (4.288 ns at slow).
+- ed45fa0 made a fifth tree the default (`sg13g2_buf_2` leaves, an
+  `sg13g2_inv_1` and `sg13g2_inv_4` held beside each gate clone, a
+  `sg13g2_buf_16` root). On run 016's placement it read 4.3435 ns at the
+  slow sinks against 4.3248 ns (run 019, trial g), but `make signoff` of it
+  (run 020) stopped in global route, where the held cells had crowded the
+  register groups of `u_alloc.u_table`. Commit 6c4061a keeps that tree
+  behind `CLOCK_GATE_DRIVERS=1`; the default builds release 1.2's tree, and
+  its tree step wrote a database byte for byte equal to run 018's. With
+  four registers to a clone (run 019, trial i) the same tree met setup in
+  global route and ended it on one region over by one track.
+- 80adbd7 makes `make signoff` run the clock checks on the sign-off
+  extraction, so that a clean `make signoff` of the current commit reports
+  the insertion miss above.
 
-Run 017 ran new ECO steps on run 016's routed block. Repeaters halfway
-along the long wires left the reroute with shorts that it could not clear,
-and they were taken out again (commit da68202). With the two other steps,
-a larger driver for clock nets near the clock-path limit and a delay cell
-on `scan_clk` ahead of the downlink test mux, the reroute routed clean
-(trial t2), and on that block `signoff run --only
-parasitics,slack,clocks,electrical` passed slack and clocks (the port skew
-in `shift` included) and failed electrical with 17 pins up to 1.272 ns;
-the clock-pin slew in `shift` read 0.244 ns at slow. A second round on
-that block (trial t3), which gave the buffers behind long wires a cell two
-sizes larger and rerouted, passed electrical 28 of 28 and slack 57 of 57
-in the same partial sign-off, and commit a445116 makes that round part of
-`make eco`. No full run has gone through the committed ECO, and on t2 and
-t3 only the checks named here were run. The sink phase stays open in
-`signoff/pending`. The records are `runs/015_limits_and_groups.rst`,
-`runs/016_release_candidate.rst` and `runs/017_eco_fixes.rst`. Release 1.2
-is not declared, and release 1.1 stays the hand-off.
+No run of the current commit past the tree step has been made.
+
+## Release 1.2
+
+Release 1.2 is the hand-off of run 018, built from a clean checkout at
+commit e1f3910: GDS, LEF, Liberty for `pri`, `red` and `shift` at the
+slow, typical and fast corners (one session each), netlist, SPEF, SDC by
+mode and pin order, as `make views` builds them, with the integration
+notes in `doc/integration.rst`. Its views carry the transition limits.
+`signoff run --release` on the same database (in the build clone, `-j 8`,
+its own `--out`, after `make signoff`) said:
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+with the record check 19 of 19 against run 018's `runs/signoff.csv`.
+
+It is signed off by the sign-off command, and two requirements are not met:
+the shortest `core_clk` high phase at a sink is 4.287 ns at slow against
+4.3 ns, and the `core_clk` insertion on the sign-off extraction is 2.701 ns
+(PRI) and 2.703 ns (RED) against 2.7 ns, which the integration notes and
+`signoff/pending` state.
 
 ## Release 1.1
 
-Release 1.1 is the hand-off of run 013, built from a clean checkout at
+Release 1.1 was the hand-off of run 013, built from a clean checkout at
 commit 095aa81: GDS, LEF, Liberty for `pri`, `red` and `shift` at the
 slow, typical and fast corners, netlist, SPEF, SDC by mode and pin order,
 as `make views` builds them, with the integration notes in
@@ -132,12 +146,11 @@ the build clone, `-j 8`, after `make signoff`) said:
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
 
-with the record check 19 of 19 against run 013's `runs/signoff.csv`. It is
-signed off by the sign-off command, and one requirement is not met: the
-shortest `core_clk` high phase at a sink is 4.290 ns at slow against
-4.3 ns, which the integration notes and `signoff/pending` state. The
-commits after 095aa81 change documents, run records and, in the tree
-script, only lines that run with `CLOCK_GATE_DRIVERS` at 1.
+with the record check 19 of 19 against run 013's `runs/signoff.csv`. It was
+signed off by the sign-off command, with the shortest `core_clk` high
+phase at a sink at 4.290 ns at slow against 4.3 ns. Its constraints set no
+transition limit, so its slews were held only by the Liberty ceiling
+(2.507 ns); release 1.2 replaces it.
 
 ## Release 1.0
 
@@ -168,11 +181,13 @@ layout checks failing on damaged inputs.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
 on the routed block, builds the hand-off views, runs the own checks, and runs
 the switching simulation and the long bench runs beside `signoff run`. Run
-013 took 38 minutes to the routed block, 37 minutes for the ECO and its
-reroute, and 1.1 hours for the sign-off command, beside which the
-views, the own checks, the switching simulation and the long runs
-finished, on 8 threads, with run 014 on the same machine. The targets behind
-it can be run alone.
+018 took 40 minutes to the routed block, 67 minutes for the ECO's two
+rounds and their reroutes, and 61 minutes for the sign-off command, beside
+which the views, the own checks, the switching simulation and the long
+runs finished, on 8 threads, with trials and run 020 on the same machine.
+`make signoff` ends with an error when an own check or the switching
+simulation misses, as run 018's did on the slow sink phase. The targets
+behind it can be run alone.
 
 | Target | Result |
 |---|---|
@@ -191,7 +206,8 @@ it can be run alone.
 ## Open items
 
 The open items stand in `signoff/pending`: the sign-off items, the own
-scripts' misses under keys without a colon, and the testbench's open cases. The locked limits give no
+scripts' misses under keys without a colon (the slow sink phase and the
+insertion on the sign-off extraction), and the testbench's open cases. The locked limits give no
 port budget for `scan_in`, `scan_out` and `irq`, or for any port in shift,
 so `signoff/harebell_sbp.toml` adds the budgets that the specification
 chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
@@ -204,8 +220,8 @@ Seven mutants survive the listed bench runs. The specification's
 verification section gives why six of them change no port under any input
 that the interface supports. The seventh, `past_half` stuck at 0 in the time
 base, is a real fault that only half a second of simulated time shows; the
-listed runs cannot reach it, and `+test=pps_second` among the long runs
-covers it. The sign-off's mutant check passes with 26 of 30 and 17 of 20
+listed runs cannot reach it. `+test=pps_second` among the long runs checks
+that edge, but it has not been run against the mutant. The sign-off's mutant check passes with 26 of 30 and 17 of 20
 in control logic.
 
 ## Layout of the repository
