@@ -59,8 +59,8 @@ of sign-off and name registers inside the block. From commit f755ea1 on
 they hold the block's transition limits, 1.0 ns on every pin and 0.30 ns
 on clock paths, which bind at the slow corner (Harebell-SBP specification,
 Transition limits), so the chip's drivers of the block's inputs and clock
-ports must meet them at the pins. The views of release 1.2 hold them; those
-of release 1.1 were built before these limits.
+ports must meet them at the pins. The views of release 1.1 were built
+before these limits.
 
 ================
 2 Clocks
@@ -100,28 +100,26 @@ Both references must be running whenever ``MODE`` is written to switch,
 since the mux waits for the old gate to close before it opens the new one.
 The chip balances the clocks to the block's pins. Port budgets are given
 from the mean clock arrival at the block's registers, and the block's
-insertion delay from either reference port to its sinks is specified at
-2.7 ns or less; release 1.2 reads 2.701 ns and 2.703 ns (below), 1 and
-3 ps over.
+insertion delay from either reference port to its sinks is at most 2.7 ns.
 
 The latest clock arrivals inside the block and the skew, read by the
 block's own tree check (``make clock-tree``) at the slow corner with the 5%
-late derate on the routed block of run 018 (release 1.2) with the sign-off
+late derate on the routed block of run 013 (release 1.1) with the sign-off
 extraction, are given in the following table. With the flow's extraction
-the same check read 2.610 ns and 0.552 ns for ``core_clk`` from
+the same check read 2.510 ns and 0.366 ns for ``core_clk`` from
 ``clk_pri``.
 
 ============= ===================== ============
 Clock         Latest arrival        Skew
 ============= ===================== ============
-``core_clk``  2.701 ns from clk_pri 0.578 ns
-``core_clk``  2.703 ns from clk_red 0.578 ns
-``pclk``      2.622 ns              0.056 ns
-``dl_clk``    2.181 ns              0.059 ns
+``core_clk``  2.599 ns from clk_pri 0.397 ns
+``core_clk``  2.608 ns from clk_red 0.397 ns
+``pclk``      2.268 ns              0.053 ns
+``dl_clk``    2.492 ns              0.069 ns
 ============= ===================== ============
 
 The insertion delay of each port clock in each mode, as the slow models of
-run 018's views give it without derating (the rising edge's
+run 013's views give it without derating (the rising edge's
 ``min_clock_tree_path`` and ``max_clock_tree_path``), is given in the
 following table. The earliest arrival of a reference is at the registers
 of its own gate handshake in front of the mux. In shift every tree carries
@@ -131,11 +129,11 @@ bring them close to ``core_clk``.
 ======= ============ ========== ==========
 Mode    Port clock   Earliest   Latest
 ======= ============ ========== ==========
-PRI     ``clk_pri``  0.343 ns   2.557 ns
-RED     ``clk_red``  0.341 ns   2.552 ns
-PRI     ``pclk``     2.390 ns   2.467 ns
-PRI     ``dl_clk``   1.882 ns   1.958 ns
-SHIFT   ``scan_clk`` 1.476 ns   4.077 ns
+PRI     ``clk_pri``  0.338 ns   2.460 ns
+RED     ``clk_red``  0.340 ns   2.461 ns
+PRI     ``pclk``     2.056 ns   2.125 ns
+PRI     ``dl_clk``   2.161 ns   2.241 ns
+SHIFT   ``scan_clk`` 1.690 ns   3.959 ns
 ======= ============ ========== ==========
 
 In PRI ``clk_red`` reaches only the registers of its gate handshake, and in
@@ -318,7 +316,7 @@ samples on the reference that ``MODE`` bits 2:1 show.
 9 Checks of the Views
 =====================
 
-The views of release 1.2 were built from run 018's database by ``make
+The views of release 1.1 were built from run 013's database by ``make
 views`` in that run's ``make signoff``, and ``make views-compare`` checked
 the PRI model at the slow corner against the block's own timing (netlist,
 slow sign-off SPEF and its constraints, without derating): the worst input
@@ -328,12 +326,18 @@ held no TopMetal2 and no Metal1 to Metal5 in the keep-out (``make
 gds-keepout`` on the same GDS). The RED and shift models and the typical
 and fast corners were built but not compared, the LEF was not read back
 in this run, and no timing or routing was run at the chip level. The views
-of release 1.1 (run 013) and of run 006 were checked as their run records give.
+of run 006 were checked as the run record of run 006's views gives.
 
-Two requirements are not met by release 1.2. The switching simulation of
-run 018 reads the shortest ``core_clk`` high phase at a register as
-4.287 ns at the slow corner against the 4.3 ns floor, with ``clk_pri`` at
-49.9% duty; the typical and fast corners meet it. The ``core_clk``
-insertion delay reads 2.701 ns from ``clk_pri`` and 2.703 ns from
-``clk_red`` on the sign-off extraction against 2.7 ns. Both stand in the
-block's open items.
+One requirement is not met by release 1.1: the switching simulation of run
+013 reads the shortest ``core_clk`` high phase at a register behind a clock
+gate clone as 4.290 ns at the slow corner against the 4.3 ns floor, with
+``clk_pri`` at 49.9% duty; the typical and fast corners meet it. It stands
+in the block's open items.
+
+Run 018, a clean rebuild at commit e1f3910 with the transition limits, was
+signed off by the sign-off command but is not a release: on the sign-off
+extraction its ``core_clk`` insertion delay reads 2.701 ns from ``clk_pri``
+and 2.703 ns from ``clk_red`` against 2.7 ns, which release 1.1 meets, and
+its shortest sink high phase at slow reads 4.287 ns. Release 1.1 and these
+notes stay the hand-off until a rebuild meets every target that release
+1.1 meets; run 018's figures are in its run record.

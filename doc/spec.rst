@@ -187,7 +187,7 @@ Total, either phase                                  40          62             
 On the placed tree, with estimated wires, the mux and the tree together
 moved a sink's high phase by -36 ps to +6 ps at the slow corner. Routed,
 the shortest high phase at a sink reads 4.290 ns in run 013 and 4.287 ns
-in run 018, release 1.2 (see the open items). In run 018 the free sinks
+in run 018 (see the open items). In run 018 the free sinks
 take at most 31 ps of the high phase at slow, and the sinks behind a gate
 clone up to 37 ps, because an ``sg13g2_slgcp_1`` with its two registers
 rises about 33 ps slower than it falls, routed.

@@ -1,6 +1,6 @@
-================================================================
-Run 018: clean rebuild with the ECO's second round (release 1.2)
-================================================================
+======================================================================
+Run 018: clean rebuild with the ECO's second round (release candidate)
+======================================================================
 
 Run 018 is ``make signoff`` from a clean clone of commit e1f3910, with
 ``FLOW_CORES`` 8, ``CORES`` 8 and ``build/`` an empty folder under
@@ -104,7 +104,8 @@ It took about 40 minutes and said::
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
 
-Its record check passed 19 of 19 figures. Run 018 is release 1.2. The open
-sink phase and the insertion on the sign-off extraction are own-check
-targets, which the release bars do not read; the integration notes state
-both.
+Its record check passed 19 of 19 figures. The sink phase and the insertion
+on the sign-off extraction are own-check targets, which the release bars do
+not read. Release 1.1 meets the insertion target (2.599 ns on the sign-off
+extraction) that run 018 misses by 1 and 3 ps, so run 018 is not declared
+release 1.2, and release 1.1 stays the hand-off.

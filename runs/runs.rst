@@ -59,9 +59,11 @@ area (``runs/016_release_candidate.rst``). Run 017 ran the ECO of commit
 05f2c15 on run 016's routed block and was stopped in its detailed route
 (``runs/017_eco_fixes.rst``).
 
-Run 018 is release 1.2: ``make signoff`` from a clean clone at commit
-e1f3910, whose sign-off command said SIGNOFF PASS; its slack is sign-off's,
-and its switching simulation missed the slow sink phase
+Run 018 is ``make signoff`` from a clean clone at commit e1f3910, whose
+sign-off command and release run said SIGNOFF PASS; its slack is
+sign-off's. Its switching simulation missed the slow sink phase, and its
+``core_clk`` insertion on the sign-off extraction missed 2.7 ns by 1 and
+3 ps, which release 1.1 meets, so it is not a release
 (``runs/018_release.rst``). Run 019 was a set of trials to the placed tree
 for the sink phase, one of them also to global route
 (``runs/019_gate_pairs_held.rst``). Run 020 built run 019's trial g with

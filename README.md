@@ -11,8 +11,8 @@ IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 
 ![Routed layout, run 018](doc/layout.png)
 
-The picture is the routed block of run 018 (release 1.2) after its ECO,
-made by `flow/scripts/picture.tcl` as `make final-picture` runs it.
+The picture is the routed block of run 018 after its ECO, made by
+`flow/scripts/picture.tcl` as `make final-picture` runs it.
 
 ## Status
 
@@ -44,8 +44,11 @@ Two targets are missed:
   the flow's extraction (2.610 ns) and passed; the sign-off extraction was
   read by hand after it, and from commit 80adbd7 `make signoff` reads it.
 
-Both stand in `signoff/pending`. Release 1.2 is made from run 018:
-`signoff run --release` on its database said SIGNOFF PASS (below).
+Both stand in `signoff/pending`. `signoff run --release` on run 018's
+database said SIGNOFF PASS (below), but release 1.1 meets the insertion
+target that run 018 misses (2.599 ns on the sign-off extraction), so
+release 1.2 is not declared: **release 1.1 (run 013, commit 095aa81) stays
+the hand-off** until a clean rebuild meets every target that it meets.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -65,8 +68,8 @@ check behind each.
 | Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.519 ns | `signoff run`, slack |
 | Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
 | Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.059 ns | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | **2.701 ns PRI, 2.703 ns RED** (flow's extraction 2.610, 2.612 ns) | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.578 ns (flow's extraction 0.552 ns) | `make clock-tree` |
+| `core_clk` insertion from either reference | <= 2.7 ns | **2.701 ns PRI, 2.703 ns RED** (flow's extraction 2.610, 2.612 ns; release 1.1: 2.599, 2.608 ns) | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.578 ns (flow's extraction 0.552 ns; release 1.1: 0.397 ns) | `make clock-tree` |
 | `pclk`, `dl_clk` skew | <= 0.5 ns | 0.056 ns, 0.059 ns | `make clock-tree` |
 | Transition at slow, every mode | 1.0 ns on pins, 0.30 ns on clock paths | met; clock pins 0.267 ns at slow, 0.206 typical, 0.173 fast | `signoff run`, electrical; `make clock-slew` |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, 28 of 28 items | `signoff run`, electrical |
@@ -92,7 +95,7 @@ does from commit 80adbd7). Run records are in `runs/`; run 018's is
 `runs/018_release.rst`, run 013's (release 1.1) `runs/013_signoff.rst`,
 and run 009's (release 1.0) `runs/009_release.rst`.
 
-## After release 1.2
+## After run 018
 
 The commits after e1f3910 change documents, run records, `make signoff`
 and the tree script:
@@ -103,7 +106,7 @@ and the tree script:
   slow sinks against 4.3248 ns (run 019, trial g), but `make signoff` of it
   (run 020) stopped in global route, where the held cells had crowded the
   register groups of `u_alloc.u_table`. Commit 6c4061a keeps that tree
-  behind `CLOCK_GATE_DRIVERS=1`; the default builds release 1.2's tree, and
+  behind `CLOCK_GATE_DRIVERS=1`; the default builds run 018's tree, and
   its tree step wrote a database byte for byte equal to run 018's. With
   four registers to a clone (run 019, trial i) the same tree met setup in
   global route and ended it on one region over by one track.
@@ -113,15 +116,14 @@ and the tree script:
 
 No run of the current commit past the tree step has been made.
 
-## Release 1.2
+## Run 018, not released
 
-Release 1.2 is the hand-off of run 018, built from a clean checkout at
-commit e1f3910: GDS, LEF, Liberty for `pri`, `red` and `shift` at the
-slow, typical and fast corners (one session each), netlist, SPEF, SDC by
-mode and pin order, as `make views` builds them, with the integration
-notes in `doc/integration.rst`. Its views carry the transition limits.
-`signoff run --release` on the same database (in the build clone, `-j 8`,
-its own `--out`, after `make signoff`) said:
+Run 018 built, from a clean checkout at commit e1f3910, everything a
+release holds: GDS, LEF, Liberty for `pri`, `red` and `shift` at the slow,
+typical and fast corners (one session each), netlist, SPEF, SDC by mode and
+pin order, as `make views` builds them, with the transition limits in its
+views. `signoff run --release` on the same database (in the build clone,
+`-j 8`, its own `--out`, after `make signoff`) said:
 
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
@@ -131,12 +133,13 @@ with the record check 19 of 19 against run 018's `runs/signoff.csv`.
 It is signed off by the sign-off command, and two requirements are not met:
 the shortest `core_clk` high phase at a sink is 4.287 ns at slow against
 4.3 ns, and the `core_clk` insertion on the sign-off extraction is 2.701 ns
-(PRI) and 2.703 ns (RED) against 2.7 ns, which the integration notes and
-`signoff/pending` state.
+(PRI) and 2.703 ns (RED) against 2.7 ns. Release 1.1 meets the second, so
+run 018 is not released; `signoff/pending` and the integration notes state
+both.
 
 ## Release 1.1
 
-Release 1.1 was the hand-off of run 013, built from a clean checkout at
+Release 1.1 is the hand-off of run 013, built from a clean checkout at
 commit 095aa81: GDS, LEF, Liberty for `pri`, `red` and `shift` at the
 slow, typical and fast corners, netlist, SPEF, SDC by mode and pin order,
 as `make views` builds them, with the integration notes in
@@ -146,11 +149,14 @@ the build clone, `-j 8`, after `make signoff`) said:
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
 
-with the record check 19 of 19 against run 013's `runs/signoff.csv`. It was
-signed off by the sign-off command, with the shortest `core_clk` high
-phase at a sink at 4.290 ns at slow against 4.3 ns. Its constraints set no
-transition limit, so its slews were held only by the Liberty ceiling
-(2.507 ns); release 1.2 replaces it.
+with the record check 19 of 19 against run 013's `runs/signoff.csv`
+(`runs/signoff.csv` now holds run 018's figures). It is signed off by the
+sign-off command, and one requirement is not met: the shortest `core_clk`
+high phase at a sink is 4.290 ns at slow against 4.3 ns, which the
+integration notes and `signoff/pending` state. Its constraints set no
+transition limit, so its slews are held only by the Liberty ceiling
+(2.507 ns). The commits after 095aa81 change the flow and have not been
+released.
 
 ## Release 1.0
 
