@@ -14,7 +14,7 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE          = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # 1 puts an inverter pair behind each gate clone, held beside the gate, with
-# buf_2 leaves and a buf_16 root (run 020); 0 builds the tree of run 018
+# buf_2 leaves (run 020); 0 builds the tree of run 018 with a buf_16 root
 export CLOCK_GATE_DRIVERS    ?= 0
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
                                 -sink_clustering_max_diameter 150 -distance_between_buffers 300 \

@@ -14,14 +14,14 @@
 # phase; a buf_4 at a leaf's load takes 20 to 24 ps from it, a buf_2 about
 # 0 to 2 ps, and a gate clone 22 ps plus about 0.7 ps per fF. By default
 # (CLOCK_GATE_DRIVERS at 0) the leaves are buf_4, which matches the gate
-# clones' loss, and the root a buf_8: the tree of runs 016 and 018. With
-# CLOCK_GATE_DRIVERS at 1 (run 019's trial g, run 020) the leaves are buf_2,
-# the root a buf_16, and each gate clone drives an inverter pair that gives
-# back most of the gate's loss.
+# clones' loss: the tree of runs 016 and 018, with a buf_16 root in place of
+# their buf_8 since run 019's trial j. With CLOCK_GATE_DRIVERS at 1 (run
+# 019's trial g, run 020) the leaves are buf_2 and each gate clone drives an
+# inverter pair that gives back most of the gate's loss.
 set ::gate_drivers [expr {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1}]
 set trunk_buffer      sg13g2_buf_16
 set root_buffer       sg13g2_buf_8
-set core_root_buffer  [expr {$::gate_drivers ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+set core_root_buffer  sg13g2_buf_16
 set leaf_buffer       [expr {$::gate_drivers ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
 set local_buffer      sg13g2_buf_4
 set repeater_spacing  500
@@ -258,8 +258,9 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # stands between them: lightly loaded, it lengthens the high phase by about
 # 8 ps at slow, 7 at typical and 3 at fast (Liberty), which the gated
 # registers need at slow and the gates' own low phase allows at typical.
-# With CLOCK_GATE_DRIVERS at 1 the root itself is a buf_16, which drives the
-# first trunk wire about 0.024 ns faster than a buf_8 (run 019, placed).
+# The root itself is a buf_16, which drives the first trunk wire about
+# 0.023 ns faster than a buf_8 (run 019, trials g and j, placed tree): run
+# 018 read its insertion 1 and 3 ps over 2.7 ns on the sign-off extraction.
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }
