@@ -508,8 +508,10 @@ register would delay the gating by a cycle.
 The cells are chosen by their rise and fall delays at their own load. A
 lightly loaded ``sg13g2_buf_16`` falls up to 9 ps slower than it rises, and
 a gate clone with two registers rises about 30 ps slower than it falls. ``sg13g2_buf_4`` also
-rises slower than it falls, so it drives the leaves and the SRAM clock pins,
-and an ``sg13g2_buf_8`` root offsets the trunk's ``sg13g2_buf_16`` stages.
+rises slower than it falls, so it drives the leaves and the SRAM clock pins.
+The root was an ``sg13g2_buf_8`` up to run 018; from commit c95ba9e it is an
+``sg13g2_buf_16``, which drives the first trunk wire 0.023 ns faster (run
+019, trial j).
 With the earlier ``sg13g2_buf_16`` root and ``sg13g2_buf_2`` leaves the
 high phase at the sinks spread from 4.339 to 4.414 ns at the slow corner.
 
@@ -535,7 +537,8 @@ resized, and no buffer stands between a test mux and its gate.
 ============================== ===================================================================
 Level                          Build
 ============================== ===================================================================
-Root                           two ``sg13g2_buf_8`` in series beside the combining gate
+Root                           an ``sg13g2_buf_8`` lead and an ``sg13g2_buf_16`` root in series
+                               beside the combining gate (two ``buf_8`` up to run 018)
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then one branch buffer for every four taps of a region, with the
                                same number of repeaters on every path from the hub to a tap,

@@ -10,7 +10,8 @@ floorplan and placement stamps matched), a changed tree script, and
 ``tools/clock_phase.tcl`` and a per-sink split of the same figures, in
 ``pri``, one corner at a time, on placement estimates. Trial i is commit
 3f746c5 with ``CLOCK_GATE_DRIVERS`` at 1 and groups of four, taken to global
-route with ``FLOW_CORES`` 4. No trial went past global route; trial g was
+route with ``FLOW_CORES`` 4; trial j is commit fc51734 with a buf_16 root
+(``FLOW_CORES`` 8). No trial went past global route; trial g was
 built by run 020.
 
 Where the routed tree loses the high phase
@@ -69,6 +70,7 @@ f      e with inv_8                                      4.3508    4.3106 / 4.30
 g      e with a buf_16 root                              4.3435    4.3086 / 4.3066 / 4.3224  4.3768    2.522  -0.183
 h      f with a buf_16 root and no lead buffer           4.3638    4.2975 / 4.2990 / 4.3160  4.3836    2.521  -1.197
 i      g with four registers to a clone within 30 um     4.3467    4.3044 / 4.3031 / 4.3189  4.3793    2.535  +0.010
+j      run 016's tree with a buf_16 root                 4.3266    4.3087 / 4.3066 / 4.3225  4.3624    2.432  -0.073
 =====  ================================================  ========  ========================  ========  =====  ======
 
 Trials a and b halved the gate clones (788) and deepened the tree builder's
@@ -113,6 +115,13 @@ at first (39.23% of the resources), its repair started from -1.337 ns
 stopped with ``GRT-0232`` on one region over by one track (x 475 to 482 um,
 y 461 to 468 um), after 26 minutes in all.
 
+Trial j, after run 018, changes only the root of run 016's and 018's tree
+to a buf_16, as trial g had done for its tree: the latest arrival moves
+from 2.455 to 2.432 ns on the placed tree, the slow sinks from 4.3248 to
+4.3266 ns, and the gates' low phase at typical from 4.3082 to 4.3066 ns.
+Run 018 read its insertion 2.701 ns on the sign-off extraction, 0.246 ns
+above its placed figure; the same shift would give trial j 2.678 ns.
+
 Outcome
 =======
 
@@ -130,3 +139,6 @@ sinks' longest high phase -1.2 ps and +0.6 ps on the low phase; insertion
 gates' low phase at typical, 4.305 ns for the sinks' low phase at typical
 and 2.68 ns of insertion: inside every limit by 5 to 20 ps, had the
 placement routed as run 016's did.
+
+Commit c95ba9e makes trial j's root the default; no run has built it past
+the tree step.

@@ -106,15 +106,22 @@ and the tree script:
   slow sinks against 4.3248 ns (run 019, trial g), but `make signoff` of it
   (run 020) stopped in global route, where the held cells had crowded the
   register groups of `u_alloc.u_table`. Commit 6c4061a keeps that tree
-  behind `CLOCK_GATE_DRIVERS=1`; the default builds run 018's tree, and
-  its tree step wrote a database byte for byte equal to run 018's. With
-  four registers to a clone (run 019, trial i) the same tree met setup in
-  global route and ended it on one region over by one track.
+  behind `CLOCK_GATE_DRIVERS=1`; the default then built run 018's tree
+  (its tree step wrote a database byte for byte equal to run 018's). With
+  four registers to a clone (run 019, trial i) the held-pair tree met setup
+  in global route and ended it on one region over by one track.
+- c95ba9e gives the default tree a `sg13g2_buf_16` root in place of the
+  `buf_8` (run 019, trial j): on the placed tree the latest arrival moves
+  from 2.455 to 2.432 ns, which run 018's shift to the sign-off extraction
+  would take to about 2.678 ns, and the gates' low phase at typical from
+  4.3082 to 4.3066 ns.
 - 80adbd7 makes `make signoff` run the clock checks on the sign-off
-  extraction, so that a clean `make signoff` of the current commit reports
-  the insertion miss above.
+  extraction, the one the insertion target is read on.
 
-No run of the current commit past the tree step has been made.
+No run of the current commit past the tree step has been made. The next
+step is a clean `make signoff` of it (about three hours on 8 threads) and,
+if it meets every target that release 1.1 meets, `signoff run --release`
+and release 1.2.
 
 ## Run 018, not released
 
