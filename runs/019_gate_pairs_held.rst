@@ -11,7 +11,7 @@ floorplan and placement stamps matched), a changed tree script, and
 ``pri``, one corner at a time, on placement estimates. Trial i is commit
 3f746c5 with ``CLOCK_GATE_DRIVERS`` at 1 and groups of four, taken to global
 route with ``FLOW_CORES`` 4; trial j is commit fc51734 with a buf_16 root
-(``FLOW_CORES`` 8). No trial went past global route; trial g was
+(``FLOW_CORES`` 8). Only trial j went past global route; trial g was
 built by run 020.
 
 Where the routed tree loses the high phase
@@ -121,6 +121,16 @@ from 2.455 to 2.432 ns on the placed tree, the slow sinks from 4.3248 to
 4.3266 ns, and the gates' low phase at typical from 4.3082 to 4.3066 ns.
 Run 018 read its insertion 2.701 ns on the sign-off extraction, 0.246 ns
 above its placed figure; the same shift would give trial j 2.678 ns.
+Trial j was then taken through global and detailed route (commit f250e26,
+``FLOW_CORES`` 6, no ECO): global route's repair ended at -0.013 ns on one
+endpoint (run 018: met), detailed route ended with no violation, and on the
+flow's extraction of the routed block ``make clock-tree`` read ``core_clk``
+insertion 2.581 ns in PRI and 2.580 ns in RED with skew 0.559 ns, against
+2.626 ns and 0.568 ns for run 018's routed block before its ECO. ``make
+clock-phase`` there read the slow sinks at 4.3241 ns and the gates' low
+phase at 4.3043, 4.3052 and 4.3193 ns at slow, typical and fast (run 016,
+same extraction: 4.3151, and 4.3141, 4.3091 and 4.3257 ns). No sign-off
+extraction, ECO or switching simulation was run on it.
 
 Outcome
 =======
@@ -140,5 +150,5 @@ gates' low phase at typical, 4.305 ns for the sinks' low phase at typical
 and 2.68 ns of insertion: inside every limit by 5 to 20 ps, had the
 placement routed as run 016's did.
 
-Commit c95ba9e makes trial j's root the default; no run has built it past
-the tree step.
+Commit c95ba9e makes trial j's root the default; trial j's route above is
+the furthest any run has taken it, and no ``make signoff`` has built it.

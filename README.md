@@ -112,13 +112,15 @@ and the tree script:
   in global route and ended it on one region over by one track.
 - c95ba9e gives the default tree a `sg13g2_buf_16` root in place of the
   `buf_8` (run 019, trial j): on the placed tree the latest arrival moves
-  from 2.455 to 2.432 ns, which run 018's shift to the sign-off extraction
-  would take to about 2.678 ns, and the gates' low phase at typical from
-  4.3082 to 4.3066 ns.
+  from 2.455 to 2.432 ns, and the gates' low phase at typical from 4.3082
+  to 4.3066 ns. Routed without the ECO, on the flow's extraction, the
+  insertion read 2.581 ns against 2.626 ns for run 018's block at the same
+  stage.
 - 80adbd7 makes `make signoff` run the clock checks on the sign-off
   extraction, the one the insertion target is read on.
 
-No run of the current commit past the tree step has been made. The next
+No `make signoff` of the current commit has been made; run 019's trial j
+routed its tree without the ECO. The next
 step is a clean `make signoff` of it (about three hours on 8 threads) and,
 if it meets every target that release 1.1 meets, `signoff run --release`
 and release 1.2.
