@@ -6,20 +6,10 @@ set pri_gate u_clock.u_pri_gate.u_cell
 set red_gate u_clock.u_red_gate.u_cell
 set combiner u_clock.u_combine.u_cell
 
-if {$reference eq "clk_pri"} {
-  set open_gate   $pri_gate
-  set closed_gate $red_gate
-} else {
-  set open_gate   $red_gate
-  set closed_gate $pri_gate
-}
+set closed_gate [expr {$reference eq "clk_pri" ? $red_gate : $pri_gate}]
 
-# Only the gate of the selected reference is enabled in this mode
-set_case_analysis 1 [get_pins $open_gate/GATE]
-set_case_analysis 0 [get_pins $closed_gate/GATE]
-
-# The gate cell's model does not carry a constant enable through to its
-# output, so the closed gate's output is held low as well
+# The closed gate's output is held low. The enables stay free, so that both
+# gates' setup and hold checks on GATE are timed in every mode.
 set_case_analysis 0 [get_pins $closed_gate/GCLK]
 
 # The latency is traced through the gate and combining cells only, never
