@@ -109,17 +109,28 @@ module demod_message
   logic [63:0] sums_word;
   logic [7:0]  bit_count;
   logic [27:0] frequency_sum;
-  logic [27:0] power_sum;
+  logic        sum_unsigned;
+  logic [26:0] power_sum;
+  logic        word_unsigned;
+  logic        sign_fill;
 
   assign bit_count     = read_capture[63:56];
   assign frequency_sum = read_capture[55:28];
-  assign power_sum     = read_capture[27:0];
+  assign sum_unsigned  = read_capture[27];
+  assign power_sum     = read_capture[26:0];
+
+  // The first word of a burst sets the domain of the frequency sum. A word
+  // within a quarter turn of -fs/2 (bits 19:18 of 01 or 10) starts an
+  // unsigned sum, so that words dithering across the signed wrap do not cancel.
+  assign word_unsigned = (bit_count == 8'd0) ? ^frequency[FREQUENCY_BITS-1 -: 2] : sum_unsigned;
+  assign sign_fill     = frequency[FREQUENCY_BITS-1] & ~word_unsigned;
 
   always_ff @(posedge pipe_clock) begin
     bit_power    <= 12'((16'(bit_level) * 16'(bit_level)) >> 4);
     sums_word    <= {bit_count + 8'd1,
-                     frequency_sum + 28'(signed'(frequency)),
-                     power_sum + 28'(bit_power)};
+                     frequency_sum + {{(28 - FREQUENCY_BITS){sign_fill}}, frequency},
+                     word_unsigned,
+                     power_sum + 27'(bit_power)};
   end
 
   // ---------------------------------------------------------------------------

@@ -35,6 +35,7 @@ module record_builder
   // Message word 3
   localparam int COUNT_LSB     = 56;
   localparam int FREQUENCY_LSB = 28;
+  localparam int UNSIGNED_BIT  = 27;
   localparam int POWER_LSB     = 0;
 
   // ---------------------------------------------------------------------------
@@ -216,6 +217,9 @@ module record_builder
   // ---------------------------------------------------------------------------
   logic [COUNT_BITS-1:0]                 bit_count;
   logic [SUM_BITS-1:0]                   frequency_sum;
+  logic                                  sum_unsigned;
+  logic                                  quotient_unsigned;
+  logic [SUM_BITS-1:0]                   frequency_offset;
   logic [SUM_BITS-1:0]                   frequency_dividend;
   logic [COUNT_BITS+MEAN_POWER_BITS-1:0] power_dividend;
   logic [FREQUENCY_BITS-1:0]             frequency_quotient;
@@ -224,10 +228,13 @@ module record_builder
 
   assign bit_count     = message_read_data[COUNT_LSB +: COUNT_BITS];
   assign frequency_sum = message_read_data[FREQUENCY_LSB +: SUM_BITS];
+  assign sum_unsigned  = message_read_data[UNSIGNED_BIT];
 
-  // Offset the signed sum by n x 2^19 so that it is never negative, then
-  // undo the offset by inverting the quotient's top bit. This gives the floor.
-  assign frequency_dividend = frequency_sum + {1'b0, bit_count, {(FREQUENCY_BITS - 1){1'b0}}};
+  // Offset a signed sum by n x 2^19 so that it is never negative, then undo
+  // the offset by inverting the quotient's top bit. This gives the floor. An
+  // unsigned sum is divided as it is.
+  assign frequency_offset   = sum_unsigned ? '0 : {1'b0, bit_count, {(FREQUENCY_BITS - 1){1'b0}}};
+  assign frequency_dividend = frequency_sum + frequency_offset;
   assign power_dividend     = message_read_data[POWER_LSB +: COUNT_BITS + MEAN_POWER_BITS];
 
   serial_divider #(
@@ -256,7 +263,16 @@ module record_builder
     .quotient (mean_power)
   );
 
-  assign mean_frequency = {~frequency_quotient[FREQUENCY_BITS-1], frequency_quotient[FREQUENCY_BITS-2:0]};
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quotient_unsigned <= 1'b0;
+    end else if (last_word_received) begin
+      quotient_unsigned <= sum_unsigned;
+    end
+  end
+
+  assign mean_frequency = {frequency_quotient[FREQUENCY_BITS-1] ^ ~quotient_unsigned,
+                           frequency_quotient[FREQUENCY_BITS-2:0]};
 
   // ---------------------------------------------------------------------------
   // Record words

@@ -96,19 +96,28 @@ have finished.
 2.3 Means
 ~~~~~~~~~
 
-Word 3 holds the bit count n (8 bits), the signed frequency sum F and the
-power sum P. The means are the floor of each sum divided by n:
+Word 3 holds the bit count n (8 bits), the frequency sum F, the flag U that
+marks F as unsigned, and the power sum P (section 7 of the demodulator
+engine). The mean frequency is the mean of the summed words around the circle
+of the 20-bit NCO word. Both means are floors:
 
-* mean frequency = floor(F / n), signed 20 bits
+* mean frequency = floor(F / n) modulo 2^20, with F signed when U is 0 and
+  unsigned when U is 1
 * mean power = floor(P / n), 12 bits
 
 Both are formed by restoring division, one quotient bit a cycle, with the
-frequency and power dividers working side by side. The frequency divider
-divides F + n x 2^19, which is never negative, and inverts bit 19 of the
-quotient. This gives the floor directly for a negative F. The method relies on
-the ranges that the demodulator guarantees: n from 1 to 255, every summed
-frequency word within 20 bits, and every summed power at most 4,095. A count of
-zero never occurs, and the mean fields of such a record are not specified.
+frequency and power dividers working side by side. For a signed F the
+frequency divider divides F + n x 2^19, which is never negative, and inverts
+bit 19 of the quotient. This gives the floor directly for a negative F. An
+unsigned F is divided as it is. U is held from word 3 until the record is
+written, and the power divider takes bits 19:0 of P.
+
+The mean is exact while every word of the burst lies within a quarter turn
+(2^18, 64 kHz in PRI) of its first word, which a tracked carrier always does.
+The method relies on the ranges that the demodulator guarantees: n from 1 to
+255, every summed frequency word within 20 bits, and every summed power at
+most 4,095. A count of zero never occurs, and the mean fields of such a record
+are not specified.
 
 2.4 Record format
 ~~~~~~~~~~~~~~~~~

@@ -15,6 +15,11 @@ def record_frequency(record, sample_rate):
     return record.frequency * sample_rate / 2 ** 20
 
 
+def frequency_offset(frequency, sample_rate):
+    """Difference of two frequencies taken around the circle of the NCO word."""
+    return (frequency + sample_rate / 2) % sample_rate - sample_rate / 2
+
+
 def burst_start(burst, sample_rate, origin=0.0):
     """Time base value of the burst start. Sample 0 is strobed one period after reset."""
     return origin + burst.start + 1.0 / sample_rate
@@ -40,7 +45,8 @@ def record_problems(record, burst, sample_rate, red=False, origin=0.0,
         problems.append(f"start time off by {start_error * 1e3:.3f} ms")
     message_middle = burst.start + burst.carrier + (24 + len(burst.message) / 2) / burst.bit_rate
     true_frequency = burst.frequency + burst.drift * message_middle
-    frequency_error = record_frequency(record, sample_rate) - true_frequency
+    frequency_error = frequency_offset(record_frequency(record, sample_rate) - true_frequency,
+                                       sample_rate)
     if abs(frequency_error) > frequency_tolerance:
         problems.append(f"mean frequency off by {frequency_error:.2f} Hz")
     return problems
@@ -52,7 +58,8 @@ def match_records(records, bursts, sample_rate, red=False, origin=0.0):
     matched = set()
     for record in records:
         frequency = record_frequency(record, sample_rate)
-        index = min(range(len(bursts)), key=lambda k: abs(bursts[k].frequency - frequency))
+        index = min(range(len(bursts)),
+                    key=lambda k: abs(frequency_offset(bursts[k].frequency - frequency, sample_rate)))
         if index in matched:
             problems.append(f"second record for the burst at {bursts[index].frequency:.1f} Hz")
             continue

@@ -57,6 +57,12 @@ def history_pattern(bits):
     return value & HISTORY_MASK
 
 
+def sum_is_unsigned(frequency):
+    """A word within a quarter turn of -fs/2 (bits 19:18 of 01 or 10)."""
+    quadrant = (frequency >> 18) & 3
+    return quadrant in (1, 2)
+
+
 def dump_shift(decimation):
     return max(decimation, 1).bit_length() - 1
 
@@ -145,12 +151,21 @@ class Demodulator:
         address = 4 * channel + 3
         word = self.message[address]
         count = (word >> 56) & 0xFF
-        frequency_sum = wrap((word >> 28) & 0xFFFFFFF, 28)
-        power_sum = word & 0xFFFFFFF
+        frequency_sum = (word >> 28) & 0xFFFFFFF
+        power_sum = word & 0x7FFFFFF
+
+        # The first word of a burst sets the domain of the frequency sum
+        if count == 0:
+            unsigned_sum = sum_is_unsigned(frequency)
+        else:
+            unsigned_sum = bool((word >> 27) & 1)
+        term = frequency & 0xFFFFF if unsigned_sum else frequency
+
         count = (count + 1) & 0xFF
-        frequency_sum = wrap(frequency_sum + frequency, 28)
-        power_sum = (power_sum + power) & 0xFFFFFFF
-        self.message[address] = (count << 56) | ((frequency_sum & 0xFFFFFFF) << 28) | power_sum
+        frequency_sum = (frequency_sum + term) & 0xFFFFFFF
+        power_sum = (power_sum + power) & 0x7FFFFFF
+        self.message[address] = ((count << 56) | (frequency_sum << 28) | (int(unsigned_sum) << 27)
+                                 | power_sum)
 
     def frame_sync_words(self, channel, time, self_test, red):
         seconds, fraction = time

@@ -10,9 +10,15 @@ RECORD_CYCLES  = 32
 STORE_RECORDS  = 128
 
 
-def mean_frequency(frequency_sum, count):
-    """Floor of the signed sum over the count, as the restoring divider gives it."""
-    dividend = frequency_sum + count * (1 << 19)
+def mean_frequency(frequency_sum, count, unsigned_sum=False):
+    """Floor of the sum over the count, as the restoring divider gives it.
+
+    A signed sum is offset by count x 2^19 and bit 19 of the quotient is
+    inverted. An unsigned sum is divided as it is.
+    """
+    if unsigned_sum:
+        return wrap((frequency_sum & 0xFFFFFFF) // count, 20)
+    dividend = wrap(frequency_sum, 28) + count * (1 << 19)
     quotient = dividend // count
     return wrap(quotient ^ (1 << 19), 20)
 
@@ -47,8 +53,9 @@ def build_record(words, channel, sequence):
     """Record from the four message words of a channel."""
     word0, word1, word2, word3 = words
     count = (word3 >> 56) & 0xFF
-    frequency_sum = wrap((word3 >> 28) & 0xFFFFFFF, 28)
-    power_sum = word3 & 0xFFFFFFF
+    frequency_sum = (word3 >> 28) & 0xFFFFFFF
+    unsigned_sum = bool((word3 >> 27) & 1)
+    power_sum = word3 & 0xFFFFF
     long_message = bool((word0 >> 63) & 1)
     last = 144 if long_message else 112
     bits = []
@@ -66,7 +73,7 @@ def build_record(words, channel, sequence):
         bits=bits,
         seconds=(word2 >> 32) & 0xFFFFFFFF,
         fraction=(word2 >> 4) & 0xFFFFFFF,
-        frequency=mean_frequency(frequency_sum, count) if count else 0,
+        frequency=mean_frequency(frequency_sum, count, unsigned_sum) if count else 0,
         power=mean_power(power_sum, count) if count else 0,
         count=count,
     )

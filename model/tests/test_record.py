@@ -2,10 +2,16 @@
 # test_record.py    Record fields, beats, store and downlink
 # =============================================================================
 
-import numpy as np
+from dataclasses import replace
 
+import numpy as np
+import pytest
+
+from harebell_model import Burst, Scenario, message_bits, prepared_model, run_scenario
 from harebell_model.block import PENDING, Harebell
+from harebell_model.checks import record_problems
 from harebell_model.demodulator import Demodulator
+from harebell_model.fixed import wrap
 from harebell_model.record import (Record, RecordStore, build_record, mean_frequency,
                                    pack_record, unpack_record)
 
@@ -90,6 +96,92 @@ def test_mean_frequency_is_floor():
     assert mean_frequency(-7, 2) == -4
     assert mean_frequency(-(1 << 19) * 120, 120) == -(1 << 19)
     assert mean_frequency(((1 << 19) - 1) * 255, 255) == (1 << 19) - 1
+
+
+def circular_mean(words):
+    """Floor mean of the words taken about the first, modulo 2^20."""
+    first = words[0]
+    offsets = [wrap(word - first, 20) for word in words]
+    return wrap(first + sum(offsets) // len(words), 20)
+
+
+def summed_record(frequencies, power=1000):
+    demod = Demodulator(4)
+    demod.frame_sync_words(2, (0, 60_000_000), False, False)
+    for frequency in frequencies:
+        demod.add_sums(2, frequency, power)
+    words = demod.message[8:12]
+    return build_record(words, 2, 0), words
+
+
+def test_mean_frequency_across_the_wrap():
+    """Words dithering across 0x80000 average to a word beside -fs/2."""
+    rng = np.random.default_rng(22)
+    for centre in (-(1 << 19), -(1 << 19) + 20, (1 << 19) - 20):
+        frequencies = [wrap(centre + int(offset), 20) for offset in rng.integers(-60, 61, 120)]
+        record, words = summed_record(frequencies)
+        assert record.frequency == circular_mean(frequencies)
+        assert abs(wrap(record.frequency - centre, 20)) <= 60
+        assert record.power == 1000 and record.count == 120
+        assert (words[3] >> 27) & 1 == 1
+
+        # Bad input: the signed sum of the same words
+        linear = mean_frequency(sum(frequencies), 120)
+        assert abs(wrap(linear - centre, 20)) > 60
+
+
+def test_mean_frequency_off_the_wrap_is_unchanged():
+    """A burst on one side of the signed wrap gives the signed floor mean."""
+    rng = np.random.default_rng(23)
+    centres = [int(c) for c in rng.integers(-(1 << 19), 1 << 19, 400)]
+    centres += [0, 1 << 18, -(1 << 18), (1 << 19) - 4096, -(1 << 19) + 4096]
+    for centre in centres:
+        count = int(rng.integers(1, 256))
+        spread = int(rng.integers(1, 4096))
+        if centre - spread < -(1 << 19) or centre + spread >= 1 << 19:
+            continue
+        frequencies = [centre + int(offset) for offset in rng.integers(-spread, spread + 1, count)]
+        record, words = summed_record(frequencies)
+        assert record.frequency == sum(frequencies) // count
+        assert (words[3] >> 27) & 1 == int(((frequencies[0] >> 18) & 3) in (1, 2))
+
+
+def band_edge_record(frequency, seed):
+    """One PRI burst through the block model, with the words that its bits summed."""
+    rng = np.random.default_rng(seed)
+    burst = Burst(start=0.0237, frequency=frequency, phase=float(rng.uniform(0, 6.28)),
+                  message=message_bits(True, rng))
+    scenario = Scenario(sample_rate=256_000, duration=burst.start + burst.duration() + 0.03,
+                        bursts=[burst], seed=seed)
+    model = prepared_model()
+    summed = []
+    add_sums = model.demod.add_sums
+
+    def watch(channel, word, power):
+        summed.append(word)
+        add_sums(channel, word, power)
+
+    model.demod.add_sums = watch
+    run_scenario(scenario, model)
+    assert len(model.records) == 1
+    return model.records[0], burst, summed
+
+
+@pytest.mark.parametrize("bin_index", [-256, 255])
+def test_burst_mean_at_the_band_edges(bin_index):
+    """Bin -256 (word 0x80000) reads beside -524,288, and bin 255 as the signed mean."""
+    record, burst, summed = band_edge_record(bin_index * 500.0, 1)
+    assert record_problems(record, burst, 256_000) == []
+    assert record.frequency == circular_mean(summed)
+    assert abs(wrap(record.frequency - (bin_index << 11), 20)) <= 12
+    linear = sum(summed) // len(summed)
+    if bin_index == 255:
+        assert record.frequency == linear
+    else:
+        assert min(summed) < 0 < max(summed)
+
+        # Bad input: the signed mean of the same words
+        assert record_problems(replace(record, frequency=linear), burst, 256_000) != []
 
 
 def test_store_full_and_downlink():
