@@ -126,7 +126,10 @@ module apb_register_file
   logic        table_busy;
   logic [1:0]  table_wait;
 
-  synchronizer #(.RESET_VALUE(1'b0)) u_request_sync (
+  // Reset to requested, and the sequence to ACKNOWLEDGED, so that after a
+  // reset of this side a request held through it is not taken until it has
+  // been seen to fall
+  synchronizer #(.RESET_VALUE(1'b1)) u_request_sync (
     .clock    (clock),
     .reset_n  (reset_n),
     .data_in  (core_request),
@@ -253,10 +256,8 @@ module apb_register_file
   // ---------------------------------------------------------------------------
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state            <= IDLE;
+      state            <= ACKNOWLEDGED;
       core_acknowledge <= 1'b0;
-      response_data    <= '0;
-      response_error   <= 1'b0;
       table_request    <= 1'b0;
       table_twiddle    <= 1'b0;
       table_write      <= 1'b0;
@@ -274,8 +275,6 @@ module apb_register_file
             table_address    <= request_address[7:0];
             table_write_data <= request_data;
             table_wait       <= '0;
-            response_data    <= '0;
-            response_error   <= 1'b0;
             if (request_write) begin
               core_acknowledge <= 1'b1;
               state            <= ACKNOWLEDGED;
@@ -283,8 +282,6 @@ module apb_register_file
               state <= TABLE_WAIT;
             end
           end else if (access) begin
-            response_data    <= request_write ? 32'd0 : read_value;
-            response_error   <= table_access || !mapped || (request_write && !writable);
             core_acknowledge <= 1'b1;
             state            <= ACKNOWLEDGED;
           end
@@ -293,11 +290,6 @@ module apb_register_file
           // Table read data is valid from the third cycle after the request
           table_wait <= table_wait + 2'd1;
           if (table_wait == 2'd3) begin
-            if (table_twiddle) begin
-              response_data <= twiddle_read_data;
-            end else begin
-              response_data <= 32'(window_read_data);
-            end
             core_acknowledge <= 1'b1;
             state            <= ACKNOWLEDGED;
           end
@@ -312,6 +304,33 @@ module apb_register_file
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Response words
+  // The data has no reset, so that rst_n never changes a word that the APB
+  // side may be taking in the two cycles its acknowledge synchroniser lags.
+  // rst_n sets the error flag instead, so that an access the APB side
+  // completes after the core reset has begun ends with an error.
+  always_ff @(posedge clock) begin
+    if (access && table_access && !table_busy) begin
+      response_data <= '0;
+    end else if (access) begin
+      response_data <= request_write ? 32'd0 : read_value;
+    end else if (state == TABLE_WAIT && table_wait == 2'd3) begin
+      if (table_twiddle) begin
+        response_data <= twiddle_read_data;
+      end else begin
+        response_data <= 32'(window_read_data);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      response_error <= 1'b1;
+    end else if (access) begin
+      response_error <= table_access ? table_busy : !mapped || (request_write && !writable);
     end
   end
 

@@ -76,15 +76,24 @@ module apb_slave (
     .data_out (irq)
   );
 
-  // The core reset reaches this flag asynchronously, so that a waiting access
-  // ends before the core can see its request again. Scan already holds
+  // The core reset reaches this synchroniser asynchronously, so that no
+  // assertion is missed even while pclk stops. Scan already holds
   // core_reset_n high.
+  logic core_released;
+
   reset_synchronizer u_core_running (
     .clock       (clock),
     .reset_in_n  (core_reset_n),
     .scan_mode   (1'b0),
-    .reset_out_n (core_running)
+    .reset_out_n (core_released)
   );
+
+  // Every flop of an access decides from this one registered view, because
+  // the synchroniser output falls at any time in the cycle. No reset, so that
+  // presetn alone leaves the view true.
+  always_ff @(posedge clock) begin
+    core_running <= core_released;
+  end
 
   // ---------------------------------------------------------------------------
   // Switch state
@@ -120,6 +129,7 @@ module apb_slave (
   logic        mode_access;
   logic        timed_out;
   logic        set_mode;
+  logic        raise_request;
 
   assign access_start = state == IDLE && apb_psel && apb_penable;
   assign mode_access  = apb_paddr[11:2] == MODE_ADDRESS;
@@ -127,6 +137,10 @@ module apb_slave (
   assign set_mode     = (state == IDLE && access_start && mode_access && apb_pwrite && core_running
                          && apb_pwdata[0] != mode_select_red && !switch_busy)
                      || (state == MODE_WAIT && core_running && !timed_out && !switch_busy);
+
+  // No request while a switch may have core_clk paused
+  assign raise_request = state == CORE_WAIT && core_running && !timed_out
+                         && !switch_busy && !acknowledge_seen;
 
   always_ff @(posedge clock or negedge mode_reset_n) begin
     if (!mode_reset_n) begin
@@ -146,20 +160,32 @@ module apb_slave (
     end
   end
 
+  // Request words
+  // These have no reset, so that presetn never changes a word that the core
+  // side may be taking in the two cycles its request synchroniser lags.
+  always_ff @(posedge clock) begin
+    if (raise_request) begin
+      request_address <= apb_paddr[11:2];
+      request_write   <= apb_pwrite;
+      request_data    <= apb_pwdata;
+    end
+  end
+
+  // Sequence
+  // core_request is high only in CORE_ACCESS, so every branch that ends an
+  // access lowers it.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state           <= IDLE;
-      apb_pready      <= 1'b0;
-      apb_pslverr     <= 1'b0;
-      apb_prdata      <= '0;
-      core_request    <= 1'b0;
-      request_address <= '0;
-      request_write   <= 1'b0;
-      request_data    <= '0;
+      state        <= IDLE;
+      apb_pready   <= 1'b0;
+      apb_pslverr  <= 1'b0;
+      apb_prdata   <= '0;
+      core_request <= 1'b0;
     end else begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      apb_pready   <= 1'b0;
+      apb_pslverr  <= 1'b0;
+      apb_prdata   <= '0;
+      core_request <= 1'b0;
       case (state)
         IDLE: begin
           if (access_start) begin
@@ -203,31 +229,27 @@ module apb_slave (
           end
         end
         CORE_WAIT: begin
-          // No request while a switch may have core_clk paused
           if (!core_running || timed_out) begin
             apb_pslverr <= 1'b1;
             apb_pready  <= 1'b1;
             state       <= DONE;
-          end else if (!switch_busy && !acknowledge_seen) begin
-            core_request    <= 1'b1;
-            request_address <= apb_paddr[11:2];
-            request_write   <= apb_pwrite;
-            request_data    <= apb_pwdata;
-            state           <= CORE_ACCESS;
+          end else if (raise_request) begin
+            core_request <= 1'b1;
+            state        <= CORE_ACCESS;
           end
         end
         CORE_ACCESS: begin
           if (!core_running || timed_out) begin
-            core_request <= 1'b0;
-            apb_pslverr  <= 1'b1;
-            apb_pready   <= 1'b1;
-            state        <= DONE;
+            apb_pslverr <= 1'b1;
+            apb_pready  <= 1'b1;
+            state       <= DONE;
           end else if (acknowledge_seen) begin
-            core_request <= 1'b0;
-            apb_prdata   <= response_data;
-            apb_pslverr  <= response_error;
-            apb_pready   <= 1'b1;
-            state        <= DONE;
+            apb_prdata  <= response_data;
+            apb_pslverr <= response_error;
+            apb_pready  <= 1'b1;
+            state       <= DONE;
+          end else begin
+            core_request <= 1'b1;
           end
         end
         DONE: begin

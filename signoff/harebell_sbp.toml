@@ -111,12 +111,12 @@ from   = ["u_apb.u_register_file.core_acknowledge", "u_apb.u_register_file.inter
           "u_store.u_fifo.write_binary", "u_store.u_fifo.write_gray",
           "u_store.u_reader.confirm_acknowledge", "u_store.u_sender.confirm_request",
           "u_store.u_sender.reset_notice"]
-reason = "four-phase handshake levels, the clock mux's gate state and Gray-coded FIFO pointers, each held steady until seen through a two-flop synchroniser"
+reason = "four-phase handshake levels, the clock mux's gate state and Gray-coded FIFO pointers, each seen through a two-flop synchroniser and held until seen; a reset moves a level only to its idle value, and clears a pointer only while the other side is reset with it or is stopped by the reset notice before it can push"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_reset.u_core_reset.second_stage"]
-reason = "rst_n is asserted asynchronously and released through a synchroniser in each domain it resets; the core reset also empties the downlink FIFO and is seen in pclk through its own synchroniser"
+reason = "rst_n is asserted asynchronously and released through a synchroniser in each domain it resets; the core reset also resets the downlink FIFO read side through that side's reset synchroniser, and reaches pclk through u_core_running, whose output is sampled once into core_running, the only view of it that the slave's decisions take"
 
 [[crossing]]
 scheme = "reset"
@@ -131,12 +131,12 @@ reason = "downlink reset, released through its own synchroniser"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.u_slave.request_address", "u_apb.u_slave.request_data", "u_apb.u_slave.request_write"]
-reason = "held by the APB side from the register request until its acknowledge; the core side takes them only after the request is seen through u_request_sync"
+reason = "loaded with a register request and held until the next, which waits for the acknowledge to be seen low; they have no reset, so presetn leaves them too. The core side takes them only while the request is seen through u_request_sync, and after its own reset only once it has seen the request low"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.u_register_file.response_data", "u_apb.u_register_file.response_error"]
-reason = "held by the core side from the acknowledge until the request falls; the APB side takes them only after the acknowledge is seen through u_acknowledge_sync"
+reason = "loaded with the acknowledge and held until the core takes the next request, which the APB side raises only after it has taken them. The data has no reset, and rst_n only sets the error flag, so that an access taken after the core reset has begun ends with an error. The APB side takes them only while the acknowledge is seen through u_acknowledge_sync"
 
 [[crossing]]
 scheme = "qualified"
