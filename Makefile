@@ -20,13 +20,23 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-.PHONY: model-test bench early check-placed negative-checks test ci
+.PHONY: model-test bench handshake-resets handshake-resets-negative early check-placed negative-checks test ci
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 bench:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The register handshake under a reset of one side, on gate netlists of the
+# RTL with a delay on every gate and skew on the crossing wires
+handshake-resets:
+	$(PYTHON) tools/handshake_reset/handshake_reset.py rtl --work build/handshake_reset
+
+# The same cases on a copy of rtl/ with the handshake of commit 789c8ae, which
+# must fail every one
+handshake-resets-negative:
+	tests/cases/handshake_reset_old.sh build/handshake_reset/old
 
 early: $(FLOW_WORK)/place.done
 	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
@@ -38,7 +48,7 @@ check-placed: $(FLOW_WORK)/place.done
 negative-checks: $(FLOW_WORK)/place.done
 	tests/cases/negative_checks.sh $(PLACED_ODB)
 
-test: model-test bench place early check-placed check-floorplan negative-checks negative-layout-checks
+test: model-test bench handshake-resets place early check-placed check-floorplan negative-checks negative-layout-checks
 
 ci: test
 

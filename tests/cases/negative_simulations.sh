@@ -33,6 +33,9 @@ expect tools/scan_shift/scan_shift.py             swapped_links "^FIGURE scan_ch
 expect tools/reset_simulation/reset_simulation.py reset_dl_last "^FAIL dl_last"
 expect tools/reset_simulation/reset_simulation.py reset_irq     "^FAIL irq"
 
+# The handshake resets on a copy of rtl/ with the old handshake
+tests/cases/handshake_reset_old.sh $folder/handshake_old || misses=$((misses + 1))
+
 if [ $misses -ne 0 ]; then
   exit 1
 fi
