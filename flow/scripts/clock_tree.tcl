@@ -66,6 +66,20 @@ foreach group [split_groups $scan_loads 3 $repeater_spacing] {
 }
 
 # -----------------------------------------------------------------------------
+# Test mux selects
+# -----------------------------------------------------------------------------
+# For the same reason each test mux select gets a buffer beside it. In run
+# 021 the scan_mode wire to the pclk mux ran 840 um from a placement repair
+# buffer, and the global route step's repair stopped with RSZ-3006 on it.
+foreach mux {u_pri_test_mux u_red_test_mux u_apb_test_mux u_downlink_test_mux} {
+  set select [[$::block findInst u_clock.$mux.u_cell] findITerm S]
+  set net    [$select getNet]
+  set buffer [add_cell $local_buffer scan_select_$mux [[$select getInst] getLocation]]
+  drive $buffer [list $select] scan_select_$mux SIGNAL
+  [input_pin $buffer] connect $net
+}
+
+# -----------------------------------------------------------------------------
 # Reference side and port clocks
 # -----------------------------------------------------------------------------
 # Only the gate stays on each reference test mux output. The synchronisers
