@@ -71,8 +71,8 @@ The chip must supply the clocks given in the following table.
 ============= ============ ================================================================
 Clock         Period       Requirement
 ============= ============ ================================================================
-``clk_pri``   8.68 ns      duty cycle 50 +/- 0.1%
-``clk_red``   13.02 ns     duty cycle 34% to 66%
+``clk_pri``   8.68 ns      duty cycle 50 +/- 0.1%, may stop while not selected
+``clk_red``   13.02 ns     duty cycle 34% to 66%, may stop while not selected
 ``pclk``      25 ns        asynchronous to the references
 ``dl_clk``    50 ns        asynchronous to the references
 ``scan_clk``  40 ns        test only
@@ -96,8 +96,9 @@ Clock tree, to the worst sink              19 ps
 the tree. The switching simulation drives both references at these worst
 duties.
 
-Both references must be running whenever ``MODE`` is written to switch,
-since the mux waits for the old gate to close before it opens the new one.
+Both references must be running from a ``MODE`` write that changes the
+request until the switch is done, since the mux waits for the old gate to
+close before it opens the new one.
 The chip balances the clocks to the block's pins. Port budgets are given
 from the mean clock arrival at the block's registers, and the block's
 insertion delay from either reference port to its sinks is at most 2.7 ns.

@@ -87,22 +87,28 @@ and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high.
 The number of wait states depends on where the register lives. The
 following table gives the cases.
 
-============================================== =====================================================
-Access                                         Access phase
-============================================== =====================================================
-``MODE`` read                                  two ``pclk`` cycles
-``MODE`` write of the selected mode            two ``pclk`` cycles
-``MODE`` write that starts a switch            until the switch is done (section 4), about 150 ns
-``MODE`` write during a switch                 until the running switch is done, then as above
-Core register read or write                    about six ``pclk`` cycles
-Core access during a switch                    waits for the switch, then as above
-``WINDOW`` or ``TWIDDLE`` read                 as a core access, plus three ``core_clk`` cycles
-============================================== =====================================================
+=================================================== =====================================================
+Access                                              Access phase
+=================================================== =====================================================
+``MODE`` read                                       two ``pclk`` cycles
+``MODE`` write of the requested mode                two ``pclk`` cycles, during a switch too
+``MODE`` write that starts a switch                 until the switch is done (section 4), about 150 ns
+``MODE`` write of the other mode during a switch    until the running switch is done, then as above
+Core register read or write                         6 or 7 ``pclk`` cycles in PRI, 7 in RED
+Core access during a switch                         waits for the switch, then as above
+``WINDOW`` or ``TWIDDLE`` read                      8 ``pclk`` cycles in PRI, 9 in RED
+=================================================== =====================================================
 
 Every access phase lasts at least two cycles, and ``apb_pready``,
 ``apb_prdata`` and ``apb_pslverr`` come from flops. A core access crosses
-into ``core_clk`` and back by a four-phase handshake, so its length depends
-on the phase of the two clocks.
+into ``core_clk`` and back by a four-phase handshake. The slave raises the
+request at the second ``pclk`` edge of the access phase. The core side sees
+it through two flops and raises the acknowledge t = 2 to 3 ``core_clk``
+periods after that edge, or 6 to 7 periods for a table read, which waits
+four cycles for the RAM. The acknowledge passes two ``pclk`` flops, and
+``apb_pready`` is raised at the next edge. The access phase therefore lasts
+5 + ceil(t / 25 ns) cycles with ``pclk`` at 40 MHz, which gives the ranges
+in the table.
 
 2.2 Error responses
 ===================
@@ -114,7 +120,7 @@ given in the following table.
 Case                                                        Condition
 =========================================================== =======================================
 Any core register while the core domain is in reset         ``rst_n`` asserted, or its release not
-                                                            yet seen in ``pclk`` (two edges)
+                                                            yet seen in ``pclk`` (three edges)
 ``MODE`` write while the core domain is in reset            as above
 Unmapped address                                            any
 Write to a read-only register                               ``ID``, ``STATUS``, counters, time
@@ -198,15 +204,17 @@ ignored.
 ================
 
 Software commands a switch by writing ``MODE.request``. Both references must
-be running. The following rules apply, in this order:
+be running from a ``MODE`` write that changes the request until the switch
+is done (``MODE`` bit 3 low). At any other time the reference that is not
+selected may stop. The following rules apply, in this order:
 
 #. A ``MODE`` write while the core domain is in reset ends with
    ``apb_pslverr`` and changes nothing.
-#. A ``MODE`` write while a switch is in progress (``MODE`` bit 3) waits with
-   ``apb_pready`` low until that switch is done, so two switches never
-   overlap and the gates are never both open.
-#. A write of the mode already selected then completes at once and does
-   nothing.
+#. A ``MODE`` write that changes the request while a switch is in progress
+   (``MODE`` bit 3) waits with ``apb_pready`` low until that switch is done,
+   so two switches never overlap and the gates are never both open.
+#. A write of the mode already requested completes at once and does
+   nothing, even during a switch.
 #. Otherwise the request is written, the switch starts, and the write
    completes when the requested gate is seen open and the other closed,
    through the synchronisers into ``pclk``. ``IRQ_PENDING`` bit 2 is set.
@@ -264,7 +272,7 @@ Beat  Bits     Contents
 5     31:0     start seconds
 6     27:0     start fraction, 1/230.4 MHz units
 6     31:28    zero
-7     31:12    mean NCO frequency word over the message bits, signed
+7     31:12    circular mean NCO frequency word over the message bits, signed
 7     11:0     mean power of a message bit, unsigned
 ===== ======== ===================================================================
 
@@ -272,7 +280,9 @@ For a short message (112 bits), beat 3 holds bits 89 to 112 in bits 31:8,
 and bits 7:0 of beat 3 and all of beat 4 are zero. The sequence number
 counts records dropped on a full store too, so a gap in the sequence shows a
 drop. The start time and the mode are those of the burst, captured at frame
-sync, and the mode is unchanged by a later switch.
+sync, and the mode is unchanged by a later switch. The mean frequency is
+taken around the circle of the NCO word, so a carrier on bin -256 reads close
+to 0x80000 (-524,288).
 
 5.3 Record store
 ================
@@ -333,6 +343,12 @@ APB read of a counter, ``STATUS`` or               The value of one cycle, befor
 ``TIME_SECONDS`` read at a ``pps`` edge or a wrap The seconds and the latched fraction come from the same cycle.
 Seed of channel c against its write-back          The write-back is ignored and c holds the seed word. The first
                                                   pass after the seed starts from the seeded state.
+Seed against its channel's pass                   With the candidate FIFO empty, the candidate of bin k is taken
+                                                  in cycle 10,273 + 3k counted from the ``smp_valid`` cycle of
+                                                  the frame's last sample (index 511). It is decided three
+                                                  cycles later, or four when that cycle holds a write-back. A
+                                                  pass uses the seed only when it is issued after the decision
+                                                  cycle.
 Seed against a release of channel c               c is not free until its guard entry is written, so the seed
                                                   takes another channel.
 Seed against ``mode_switch``                      No seed, the candidate is dropped.
@@ -344,7 +360,9 @@ message RAM                                       three cycles in a sweep. The b
 Window or twiddle access against the detector     Refused with ``apb_pslverr`` while ``detector_enable`` is 1. With
                                                   the detector off, a window access that meets a sample takes the
                                                   RAM, and the unused windowed sample is undefined.
-``MODE`` write against a switch in progress       The write waits until the switch is done (section 4).
+``MODE`` write against a switch in progress       A write that changes the request waits until the switch is
+                                                  done, and a write of the requested mode completes at once
+                                                  (section 4).
 ``MODE`` write against ``rst_n``                  ``apb_pslverr``. A request already written is kept, and the
                                                   mux reopens into it.
 Core access against ``rst_n``                     ``apb_pslverr``, nothing changes.
@@ -383,7 +401,9 @@ Port           Minimum    After release
 ============== ========== =================================================================
 ``rst_n``      50 ns      core accesses end with ``apb_pslverr`` until the release is seen
                           in ``pclk``, ``dl_valid`` stays low until the FIFO handshake ends
-``presetn``    25 ns      the slave leaves reset two ``pclk`` edges after the release
+``presetn``    25 ns      the slave leaves reset two ``pclk`` edges after the release, and
+                          a transfer begun before then waits with ``apb_pready`` low and
+                          is then answered as usual
 ``dl_rst_n``   50 ns      ``dl_valid`` stays low until both FIFO sides have seen the release
 ============== ========== =================================================================
 

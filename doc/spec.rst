@@ -146,14 +146,16 @@ the following table.
 ========= ============================ ==========================================================
 Mode      ``core_clk``                 Conditions
 ========= ============================ ==========================================================
-``pri``   ``clk_pri``, 8.68 ns         main mode, RED gate shut by case analysis
-``red``   ``clk_red``, 13.02 ns        PRI gate shut by case analysis
+``pri``   ``clk_pri``, 8.68 ns         main mode, RED gate output held low by case analysis
+``red``   ``clk_red``, 13.02 ns        PRI gate output held low by case analysis
 ``shift`` ``scan_clk``, 40 ns          ``scan_mode`` = 1, ``scan_en`` = 1, every tree on ``scan_clk``
 ========= ============================ ==========================================================
 
 In ``pri`` and ``red`` both references are defined, and only the selected
-one reaches ``core_clk``. Setup is checked at the slow corner (1.08 V,
-125 C) with 5% OCV and hold at the slow and fast corners, in all three modes.
+one reaches ``core_clk``. Both gates' enables are free, so their setup and
+hold checks on GATE are timed in both modes. Setup is checked at the slow
+corner (1.08 V, 125 C) with 5% OCV and hold at the slow and fast corners, in
+all three modes.
 Setup uncertainty is 3% of the period (0.26 ns in PRI, 0.39 ns in RED), and
 hold uncertainty is 50 ps.
 
@@ -676,16 +678,16 @@ of 515 LSB per rail at 256 ksps and 446 LSB per rail at 192 ksps. The
 following table lists the figures that the unit sections state for this
 level.
 
-========================================================== ============== ==========================
-Figure                                                     Value          Stated in
-========================================================== ============== ==========================
-Averaged bin power, carrier centred on a bin               2,040          FFT detector, 5
-Averaged bin power, carrier half-way between bins          1,471          FFT detector, 5
-Averaged bin power of the noise, highest of 512 bins       127            FFT detector, 5
-``THRESHOLD`` reset value                                  512            FFT detector, 5
-Carrier loop pull-in from the seed within the carrier      250 Hz         Demodulator engine, 4.4
-Mean power in the record                                   about 1,250    Demodulator engine, 7
-========================================================== ============== ==========================
+========================================================== ======================== ==========================
+Figure                                                     Value                    Stated in
+========================================================== ======================== ==========================
+Averaged bin power, carrier centred on a bin               2,040                    FFT detector, 5
+Averaged bin power, carrier half-way between bins          1,471                    FFT detector, 5
+Averaged bin power of the noise, highest of 512 bins       127                      FFT detector, 5
+``THRESHOLD`` reset value                                  512                      FFT detector, 5
+Carrier loop pull-in from the seed within the carrier      250 Hz                   Demodulator engine, 4.4
+Mean power in the record, noise-free carrier               about 740 PRI, 510 RED   Demodulator engine, 7
+========================================================== ======================== ==========================
 
 The power figures come from the bit-accurate model, as stated in
 FFT detector, section 5. They were not rerun for this section.

@@ -493,9 +493,12 @@ The layout is given in the table.
      - number of bits summed (88 or 120)
    * - 3
      - 55:28
-     - frequency sum, signed
+     - frequency sum, signed or unsigned as bit 27 gives
    * - 3
-     - 27:0
+     - 27
+     - frequency sum unsigned
+   * - 3
+     - 26:0
      - power sum, unsigned
 
 The start time is ``time_seconds`` and ``time_fraction`` in cycle T + 7 of the
@@ -505,11 +508,17 @@ less than one second.
 
 Every message bit from bit 25 on adds one to the count, the frequency word
 read at issue of its pass to the frequency sum, and its power to the power
-sum. The power of a bit is p = floor(v^2 / 16), with
+sum. The word of the first bit sets how the burst's words are added. When its
+bits 19:18 are 01 or 10 the carrier lies within a quarter turn of -fs/2, and
+every word is added as an unsigned number with bit 27 set, because a word
+near -fs/2 dithers between 0x7FFxx and 0x800xx from pass to pass and signed
+words on the two sides of the wrap would cancel. Otherwise every word is added
+as a signed number with bit 27 clear. The power of a bit is p = floor(v^2 / 16), with
 v = min(255, floor(abs(h1 - h2) / 4)), so it never exceeds 4064. The record
 builder forms the mean frequency word and the mean power by dividing each sum
-by the count. At the reset settings a carrier of 256 LSB per rail gives a mean
-power of about 1,250.
+by the count. At the reset settings a noise-free carrier of 256 LSB per rail
+gives a mean power of about 740 in PRI and 510 in RED in the bit-accurate
+model.
 
 8 Verification figures
 ----------------------

@@ -264,14 +264,15 @@ RAMs keep their contents.
 The timing of one frame, counted from the cycle in which the sample of index
 511 is written, is given in the following table for a FIFO that never fills.
 
-=================== ================== =========
-Step                Cycles             Length
-=================== ================== =========
-Transform           1 to 9,224         9,224
-Power pass          9,225 to 10,257    1,033
-Search              10,258 to 11,799   1,542
-``frame_done``      11,800             1
-=================== ================== =========
+================================== ================== =========
+Step                               Cycles             Length
+================================== ================== =========
+Transform                          1 to 9,224         9,224
+Power pass                         9,225 to 10,257    1,033
+Search                             10,258 to 11,799   1,542
+Bin k taken from an empty FIFO     10,267 + 3k        1
+``frame_done``                     11,800             1
+================================== ================== =========
 
 Each cycle that the search waits on a full FIFO delays ``frame_done`` by one
 cycle. The processing ends long before the next frame is complete (204,800

@@ -221,11 +221,11 @@ names. In a netlist flattened with the stock separator the instance
    * - ``u_clock/u_pri_gate/u_cell``
      - ``sg13g2_slgcp_1``
      - CLK, GATE, SCE, GCLK
-     - PRI gate (case analysis on GATE and SCE)
+     - PRI gate, GCLK held low by case analysis in ``red``
    * - ``u_clock/u_red_gate/u_cell``
      - ``sg13g2_slgcp_1``
      - CLK, GATE, SCE (tied low), GCLK
-     - RED gate (case analysis on GATE)
+     - RED gate, GCLK held low by case analysis in ``pri`` and ``shift``
    * - ``u_clock/u_pri_invert/u_cell``
      - ``sg13g2_nand2_1``
      - A, B (tied high), Y
@@ -353,8 +353,12 @@ four-phase handshake. The slave raises a request with the address, the write
 flag and the write data held in flops. The core side performs the access
 once, holds the read data and an error flag, and raises an acknowledge. The
 slave takes the response, lowers the request, and raises no new request
-until it sees the acknowledge low. A core access takes about six ``pclk``
-cycles.
+until it sees the acknowledge low. The held words have no reset, so a reset
+of one side never changes a word that the other side may be taking, and
+after its own reset each side waits to see the other's level low before it
+starts an access. Every decision of the slave reads one registered sample of
+the core reset. The wait states are given in the Harebell-SBP interface,
+section 2.1.
 
 3.2 Error responses
 ~~~~~~~~~~~~~~~~~~~
@@ -363,7 +367,9 @@ An access ends with ``apb_pslverr`` in the cases listed below, and then
 changes nothing unless the list says otherwise.
 
 * The core domain is in reset, or its reset has not yet been seen released
-  in ``pclk`` (two ``pclk`` edges after ``core_reset_n`` rises). This
+  in ``pclk`` (three ``pclk`` edges after ``core_reset_n`` rises). The core
+  reset also sets the response's error flag, so a core access that the
+  slave completes after the reset has begun ends with ``apb_pslverr``. This
   applies to ``MODE`` writes too, and a ``MODE`` write whose request was
   already written when the reset arrived keeps it, so the mux reopens into
   the new mode. ``MODE`` reads are always answered.

@@ -226,10 +226,9 @@ insertion on the sign-off extraction), and the testbench's open cases. The locke
 port budget for `scan_in`, `scan_out` and `irq`, or for any port in shift,
 so `signoff/harebell_sbp.toml` adds the budgets that the specification
 chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
-`irq`). The reference model lists two demodulator weaknesses as expected
-failures (a noise-free burst whose loop rests 7.8 Hz off can lose frame
-sync, and the mean power reads about 700 in PRI and 490 in RED against the
-1,250 that the demodulator section states).
+`irq`). The reference model lists one demodulator weakness as an expected
+failure (a noise-free burst whose loop rests 7.8 Hz off can lose frame
+sync).
 
 Seven mutants survive the listed bench runs. The specification's
 verification section gives why six of them change no port under any input
