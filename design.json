@@ -108,7 +108,8 @@
       "+test=trace",
       "+test=reseed",
       "+test=red_timing",
-      "+test=window"
+      "+test=window",
+      "+test=band_edges"
     ]
   },
   "spec": "doc/spec.rst",

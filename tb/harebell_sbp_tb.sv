@@ -717,7 +717,7 @@ module harebell_sbp_tb;
     note($sformatf("record %0d: burst %0d on channel %0d, %0s%0s, %0s, frequency %0d (%0d off), start %0d units off, power %0.0f",
                    sequence_number, item.number, record.beat0[13:8], item.long_message ? "long" : "short",
                    item.self_test ? " self-test" : "", item.seeded_red ? "RED" : "PRI",
-                   frequency, frequency - expected, start - true_start, power));
+                   frequency, wrap_frequency(frequency - expected), start - true_start, power));
   endfunction
 
   function automatic void check_arrivals();
@@ -1622,6 +1622,55 @@ module harebell_sbp_tb;
   endtask
 
   // ===========================================================================
+  // Run: carriers at both ends of the band
+  // ===========================================================================
+  // The carrier word of bin -256 is 0x80000, the wrap of the 20-bit word, so
+  // the loop's word falls on both sides of the wrap from pass to pass. Bin
+  // 255 lies one bin below the wrap on the positive side. The scoreboard
+  // judges each mean modulo 2^20 with the tolerance of every other bin.
+  //
+  // The bins are neighbours, so the bursts go one after the other. The
+  // detector is restarted between them, so that the averaged power of the
+  // first burst cannot seed a channel, and no guard entry is written, so that
+  // its frequency cannot block the second.
+  localparam real EDGE_BINS[2]   = '{-256.0, 255.0};
+  localparam real EDGE_AMPLITUDE = 256.0;
+
+  task automatic run_band_edges();
+    int     carrier;
+    longint first;
+    beacon  burst;
+
+    carrier               = int'(CARRIER_BITS) * samples_per_bit(1'b0);
+    settings.guard_frames = 0;
+    settings.start_offset = offset_for(carrier, 1'b0);
+    red_running           = 1'b0;
+    bring_up();
+
+    foreach (EDGE_BINS[k]) begin
+      if (k > 0) begin
+        source.hold = 1'b1;
+        write_reg(REG_CONTROL, 32'h2);
+        write_reg(REG_CONTROL, 32'h3);
+      end
+      release_samples(first);
+      burst = make_beacon(EDGE_BINS[k], EDGE_AMPLITUDE, first + 1, carrier, 1'b0);
+      launch(burst);
+      wait_sample(decided(first, 0));
+      expect_count(REG_SEED_COUNT, k + 1, $sformatf("SEED_COUNT after the burst on bin %0.0f", EDGE_BINS[k]));
+      wait_records(k + 1, 5000.0);
+      if (downlink.records.size() > k)
+        note($sformatf("bin %0.0f: beat 7 bits 31:12 read 0x%05h, carrier word 0x%05h", EDGE_BINS[k],
+                       downlink.records[k].beat7[31:12], 20'(expected_frequency(burst))));
+    end
+
+    expect_count(REG_RECORD_COUNT, 2, "RECORD_COUNT");
+    expect_count(REG_SYNC_LOSS_COUNT, 0, "SYNC_LOSS_COUNT");
+    expect_count(REG_LOCK_LOSS_COUNT, 0, "LOCK_LOSS_COUNT");
+    check_all_received();
+  endtask
+
+  // ===========================================================================
   // Run: register map
   // ===========================================================================
   typedef struct {
@@ -2179,6 +2228,7 @@ module harebell_sbp_tb;
       "reseed":     watchdog_ns = 8.0e6;
       "red_timing": watchdog_ns = 4.0e6;
       "window":     watchdog_ns = 4.0e6;
+      "band_edges": watchdog_ns = 12.0e6;
       "pps_second": watchdog_ns = 0.6e9;
       "decimation": watchdog_ns = 0.1e9;
       default:      watchdog_ns = 1.0e9;
@@ -2196,6 +2246,7 @@ module harebell_sbp_tb;
       "reseed":     run_reseed();
       "red_timing": run_red_timing();
       "window":     run_window();
+      "band_edges": run_band_edges();
       "store":      run_store();
       "pps_second": run_pps_second();
       "decimation": run_decimation();
