@@ -300,8 +300,11 @@ lappend trunk_nets $hub_net
 # sinks of one band on buffers in the next, and those nets routed at up to
 # eight times their span. Every tap therefore serves one region: a band
 # between such SRAMs, or the open rows that are not in a band. A region of
-# fewer than two groups joins the region nearest to it.
-set barrier_width 600
+# fewer than two groups joins the region nearest to it. The FFT bank SRAMs
+# (417 um) count too: in run 021 a tap served both sides of
+# u_fft.u_bank1_ram, its subtree's wires ran round the SRAM, and the routed
+# insertion read 2.874 ns and the skew 0.809 ns on the sign-off extraction.
+set barrier_width 400
 set barriers {}
 foreach inst [$::block getInsts] {
   set box [$inst getBBox]
@@ -380,12 +383,16 @@ dict for {name members} $regions {
   }
 }
 
+# The hub's chains take up to 550 um a stage, so that the band below
+# u_fft.u_bank1_ram, about 1,090 um from the hub, needs two stages as every
+# other branch does, not three
+set branch_spacing 550
 set hub_stages 1
 set tap_stages 1
 foreach branch_group $branch_groups {
   lassign $branch_group group parts
   set branch_point [free_point {*}[spread_centre $group]]
-  set hub_stages [expr {max($hub_stages, [chain_stages [$hub getLocation] $branch_point $repeater_spacing])}]
+  set hub_stages [expr {max($hub_stages, [chain_stages [$hub getLocation] $branch_point $branch_spacing])}]
   foreach part $parts {
     set tap_stages [expr {max($tap_stages, [chain_stages $branch_point [free_point {*}[spread_centre $part]] $repeater_spacing])}]
   }
@@ -403,7 +410,7 @@ foreach branch_group $branch_groups {
     incr suffix
   }
   append name _$suffix
-  lassign [repeater_chain $hub_net [$hub getLocation] $branch_point $repeater_spacing $trunk_buffer $name $hub_stages] branch branch_nets
+  lassign [repeater_chain $hub_net [$hub getLocation] $branch_point $branch_spacing $trunk_buffer $name $hub_stages] branch branch_nets
   lappend trunk_nets {*}[lrange $branch_nets 1 end]
   set branch_net [drive $branch {} $name]
   lappend trunk_nets $branch_net
