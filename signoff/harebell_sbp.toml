@@ -106,12 +106,12 @@ reason = "PPS has no clock at the chip and enters the time base through a two-fl
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.u_register_file.core_acknowledge", "u_apb.u_register_file.interrupt",
-          "u_apb.u_slave.core_request", "u_apb.u_slave.mode_select_red", "u_clock.pri_open", "u_clock.red_open",
+          "u_apb.u_slave.state[1]", "u_apb.u_slave.mode_select_red", "u_clock.pri_open", "u_clock.red_open",
           "u_store.notice_acknowledge", "u_store.u_fifo.read_binary", "u_store.u_fifo.read_gray",
           "u_store.u_fifo.write_binary", "u_store.u_fifo.write_gray",
           "u_store.u_reader.confirm_acknowledge", "u_store.u_sender.confirm_request",
           "u_store.u_sender.reset_notice"]
-reason = "four-phase handshake levels, the clock mux's gate state and Gray-coded FIFO pointers, each seen through a two-flop synchroniser and held until seen; a reset moves a level only to its idle value, and clears a pointer only while the other side is reset with it or is stopped by the reset notice before it can push"
+reason = "four-phase handshake levels, the clock mux's gate state and Gray-coded FIFO pointers, each seen through a two-flop synchroniser and held until seen; a reset moves a level only to its idle value, and clears a pointer only while the other side is reset with it or is stopped by the reset notice before it can push. The request level core_request is high exactly in the slave's CORE_ACCESS state, so synthesis merges it into that state's one-hot flop, u_apb.u_slave.state[1]"
 
 [[crossing]]
 scheme = "reset"
