@@ -542,9 +542,9 @@ Level                          Build
 Root                           an ``sg13g2_buf_8`` lead and an ``sg13g2_buf_16`` root in series
                                beside the combining gate (two ``buf_8`` up to run 018)
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
-                               then one branch buffer for every four taps of a region, with the
-                               same number of repeaters on every path from the hub to a tap,
-                               double width and spacing on these nets
+                               then up to 550 um a stage to one branch buffer for every four taps
+                               of a region, with the same number of repeaters on every path from
+                               the hub to a tap, double width and spacing on these nets
 Taps                           up to 110 sinks each, all in one region, whose nets the tree
                                builder takes
 Clock gates                    each gate cloned into groups of at most two registers within
@@ -560,6 +560,8 @@ SRAM clock pins                one ``sg13g2_buf_4`` each, hung on the tree level
                                0.2 ns of the mean ``core_clk`` arrival
 ``scan_clk``                   repeaters from the south pin to the test muxes, and one
                                ``sg13g2_dlygate4sd3_1`` ahead of the downlink test mux
+Test mux selects               one ``sg13g2_buf_4`` beside each test mux's S pin, so that repair
+                               can buffer the ``scan_mode`` wire ahead of the fixed mux
 ============================== ===================================================================
 
 Clock nets route on Metal4 and Metal5, and Metal4 cannot cross an SRAM. The
@@ -568,7 +570,9 @@ of rows between them that a clock net can leave only at the SRAMs' ends.
 In run 009 the tree builder hung sinks of one band on buffers in the next,
 and those nets routed at up to eight times their span, which raised the
 routed insertion delay to 3.4 ns. The taps are therefore drawn per region:
-each band between SRAMs wider than 600 um, and the open rows. A tap of up
+each band between SRAMs from 400 um wide, and the open rows. The FFT bank
+SRAMs (417 um) count as well, because in run 021 one tap served both sides
+of ``u_fft.u_bank1_ram`` and its routed subtree ran round the SRAM. A tap of up
 to 110 sinks gets four levels from the tree builder (16 clusters of seven),
 so taps of about equal size end with equal levels. Trunk paths run along
 the L-shaped route that crosses no macro.

@@ -35,7 +35,7 @@ foreach line [split $report "\n"] {
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   if {![dict exists $larger $master]} {
-    if {$slew > 0.9 * $limit} {
+    if {$slew > 0.9 * $limit && ![string match sg13g2_buf_* $master]} {
       dict set isolated [get_full_name $driver] $slew
     } else {
       puts "ECO: [get_full_name $cell] ($master) left at [format %.3f $slew] ns"
@@ -62,7 +62,7 @@ dict for {name slew} $isolated {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name eco_drive -net_name eco_drive_net]
-  puts "ECO: $name ([format %.3f $slew] ns at a load) drives its wire through [$buffer getName]"
+  puts "ECO: $name ([format %.3f $slew] ns at a load) drives its wire through [get_full_name $buffer]"
 }
 
 detailed_placement
