@@ -666,7 +666,10 @@ judges a net by the slew at its driver, which a long wire hides, and run
 repeater halfway along each such net broke the ECO's reroute (run 017), so
 the ECO's second round instead extracts the rerouted block and gives each
 plain buffer that drives a load above 80% of its limit a cell two sizes
-larger, which keeps its routes, and reroutes again.
+larger, which keeps its routes, and reroutes again. A register or gate
+whose load passes 90% of the limit gets an ``sg13g2_buf_8`` beside it
+instead, since it has no larger cell (run 021 signed off a register's far
+load at 1.049 ns).
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

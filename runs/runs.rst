@@ -35,6 +35,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 018    e1f3910                GDS, sign-off    +0.519   0.000    +0.059   0         0      811,539
 019    e1f3910, trials a-i    tree, global rt  --       --       --       --        --     --
 020    ed45fa0                global rt, stop  -0.116   -28.9    --       60*       --     --
+021    fbb8759, 08e222c       sign-off, stop   +0.648   0.000    +0.001   0         --     --
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked \*):
@@ -71,3 +72,12 @@ for the sink phase, one of them also to global route
 stage's repair at the end, and its overflow (marked \*) the 60 regions of
 the last incremental route's congestion report
 (``runs/020_gate_pairs_route.rst``).
+
+Run 021 is ``make signoff`` from a clean clone at commit fbb8759, with the
+mends of the register handshake, the mean frequency and the gates'
+enable checks. Its global route stopped on a held test mux select and went
+on from the tree step with commit 08e222c; its routed tree crossed an FFT
+bank SRAM and missed the insertion and skew targets, and its sign-off
+command, stopped before DRC, failed crossings on a renamed flop and
+electrical on one far load. Its slack is the worst in sign-off's timing
+tables (``runs/021_issue22_rebuild.rst``).

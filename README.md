@@ -188,6 +188,9 @@ command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
+the register handshake under a reset of one side (`make handshake-resets`:
+the APB slave, register file and reset control as gate netlists with a
+delay on every gate, each reset swept over 201 positions around its edge),
 synthesis through placement, `signoff run --early` on the placed database,
 the project's placement checks (`tools/check_placed.tcl`,
 `tools/check_floorplan.py`), and shows the placement checks and the own
@@ -214,6 +217,7 @@ behind it can be run alone.
 | `make clock-phase` | a report of the shortest `core_clk` sink high phase and the gates' shortest low phase at each corner, for judging a tree on a placed or routed database |
 | `make -j3 switching` | clock switching simulation at each corner |
 | `make long-runs` | the testbench runs too long for sign-off's bench list (full store, PPS at half a second, dumps of several samples), four at a time |
+| `make handshake-resets-negative` | the handshake test on a copy of `rtl/` with the handshake of commit 789c8ae restored, where every case must fail |
 | `make negative-layout-checks negative-simulations switching-negative long-runs-negative` | each own check on its bad input |
 
 `build/` is best made a link to a folder outside the checkout.
@@ -229,6 +233,13 @@ chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
 `irq`). The reference model lists one demodulator weakness as an expected
 failure (a noise-free burst whose loop rests 7.8 Hz off can lose frame
 sync).
+
+The bench is over its time budget: the requirements allow twelve runs
+totalling under 40 seconds, and the ten listed runs took 58 to 60 s in all
+by the sign-off command's own note (CI check of commit 3bd21c1 on six
+cores, and a bench run beside the flow), of which the band-edge run takes
+about 10 s. The nine runs before it took 47 to 49 s on the same loaded
+machine; no run was timed on an idle one.
 
 Seven mutants survive the listed bench runs. The specification's
 verification section gives why six of them change no port under any input
@@ -250,5 +261,5 @@ in control logic.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off figures |
-| `tools/` | own checks: clock tree, clock-pin slew, shift exceptions, utilisation, GDS keep-out, scan shift, reset and switching simulations, and the clock phase report |
+| `tools/` | own checks: clock tree, clock-pin slew, shift exceptions, utilisation, GDS keep-out, scan shift, reset, handshake and switching simulations, and the clock phase report |
 | `tests/cases/` | bad inputs and the scripts that show each own check failing on them, and the testbench's sample trace with its generator |
