@@ -342,3 +342,13 @@ and 2.703 ns from ``clk_red`` against 2.7 ns, which release 1.1 meets, and
 its shortest sink high phase at slow reads 4.287 ns. Release 1.1 and these
 notes stay the hand-off until a rebuild meets every target that release
 1.1 meets; run 018's figures are in its run record.
+
+Release 1.1 carries three faults that the RTL after it mends, in no
+release yet. A burst whose carrier lies on bin -256 reports a mean
+frequency near zero in beat 7 instead of about -524,288. A core reset
+that falls just before a ``pclk`` edge in a core access can leave the
+register request raised, so that every later core access ends with
+``apb_pslverr`` until ``presetn``, and a reset of one side during an
+access can let the other side take a cleared or half-cleared word. The
+clock gates' enable checks were not timed in its sign-off. Run 022 builds
+the mended RTL (RUN022SUMMARY).

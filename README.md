@@ -9,46 +9,56 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 018](doc/layout.png)
+![Routed layout, run 022](doc/layout.png)
 
-The picture is the routed block of run 018 after its ECO, made by
-`flow/scripts/picture.tcl` as `make final-picture` runs it.
+The picture is the routed block of run 022 after its ECO, made by
+`flow/scripts/picture.tcl` with the settings of `make final-picture`.
 
 ## Status
 
-Run 018 took the block from a clean checkout at commit e1f3910 through
-the flow, the ECO's two rounds and `make signoff`, and its sign-off
-command ended with **SIGNOFF PASS** (28 checks passed; lock, frozen,
-rebuilt, levels, faults and record not applicable in the build clone).
-Every timing item is met in `pri`, `red` and `shift` at every corner
-(setup +0.519 ns, hold +0.059 ns), with transition limits of 1.0 ns on
-every pin and 0.30 ns on clock paths at slow in every mode's SDC, and
-electrical, clocks, structure, crossings, equivalence, LVS, DRC (no
-waiver), IR drop, gate-level simulation and the mutants (26 of 30, 17 of
-20 in control logic) pass. The own checks that `make signoff` ran pass:
-clock insertion and skew (on the flow's extraction), clock-pin slew in
-every mode and corner, the `shift` hold exceptions, utilisation, GDS
-keep-out, scan shift through all eight chains, four-state reset, the views
-comparison, the switching simulation's records (128 of 128 at every
-corner) and the long bench runs.
+**Release 1.1 (run 013, commit 095aa81) stays the hand-off.** The RTL after
+it mends three faults that release 1.1 carries, and the constraints now
+time the clock gates' enable checks; run 022 built that RTL with
+`make signoff` and is not signed off (below). The mends are:
 
-Two targets are missed:
+- the record's mean frequency is the circular mean of the NCO word, so a
+  carrier on bin -256 reads 0x7ffea where it read 0x0ba19 (bench run
+  `band_edges`; model tests of bins -256 and 255);
+- the APB slave decides every access from one `pclk` sample of the core
+  reset, the request and response words keep their values through the
+  owner's reset, the core reset sets the response's error flag, and after
+  its own reset the register file waits to see the request low
+  (`make handshake-resets`: every one of 201 reset positions passes in each
+  of three cases, against 6, 2 and 9 misses on the RTL of commit 789c8ae);
+- only the closed gate's output is held by case analysis, so both gates'
+  setup and hold checks on GATE are timed in `pri` and `red`, at slow and
+  fast (run 021's sign-off tables: setup +7.406 and +11.657 ns, hold
+  +0.283 and +0.272 ns at fast).
 
-- the switching simulation reads the shortest `core_clk` high phase at a
-  sink as **4.287 ns** at the slow corner against 4.3 ns (typical and fast
-  pass). Five attempts have missed it; the fifth (a pair of inverters held
-  beside each gate clone) raised the placed tree's figure by 19 ps but did
-  not route (runs 019 and 020);
-- `core_clk` insertion reads **2.701 ns** in PRI and **2.703 ns** in RED on
-  the sign-off extraction against 2.7 ns. `make signoff` ran the check on
-  the flow's extraction (2.610 ns) and passed; the sign-off extraction was
-  read by hand after it, and from commit 80adbd7 `make signoff` reads it.
+Run 022 (commit 2a56c6d, the flow from the tree step on over run 021's
+synthesis, floorplan and placement of the same inputs, then the ECO's two
+rounds, views, own checks and the sign-off command) SIGNOFFRESULT
+It misses targets that run 018 met:
 
-Both stand in `signoff/pending`. `signoff run --release` on run 018's
-database said SIGNOFF PASS (below), but release 1.1 meets the insertion
-target that run 018 misses (2.599 ns on the sign-off extraction), so
-release 1.2 is not declared: **release 1.1 (run 013, commit 095aa81) stays
-the hand-off** until a clean rebuild meets every target that it meets.
+- `signoff run`, electrical: `clock_hub` drives ten branch chains against
+  the kit's fanout limit of eight, since the 400 um region bound that keeps
+  taps off both sides of an FFT bank made ten branches; and two loads of
+  `fanout5377`, whose net runs round the demodulator SRAMs, read 1.032 and
+  1.002 ns against 1.0 ns at slow;
+- clock-pin slew at slow: 0.309 and 0.307 ns at two branch repeaters
+  against 0.30 ns, from the 550 um hub chains (typical 0.252, fast
+  0.218 ns pass);
+- `core_clk` insertion on the sign-off extraction: **2.712 ns** in PRI and
+  **2.756 ns** in RED against 2.7 ns (run 018: 2.701 and 2.703 ns), with
+  skew 0.577 ns (limit 0.6 ns);
+- the switching simulation's sink phase, as in every run since 008
+  (SWITCHING).
+
+These stand in `signoff/pending`. Run 021 (commit fbb8759) found the
+renamed request flop for the crossings check, the far load behind a
+register that the ECO's second round now buffers, and a tree that crossed
+an FFT bank SRAM (insertion 2.874 ns, skew 0.809 ns); its record is
+`runs/021_issue22_rebuild.rst`, run 022's `runs/022_issue22_tree.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -57,11 +67,14 @@ fixed at a die of **1,711.20 x 1,372.14 um** (1.247:1), sized at 52.7% of
 the core less the keep-out from 508,056 um2 of cells and 626,626 um2 of
 SRAM, with the keep-out at x 1,282.56 to 1,711.20 um and y 1,028.16 to
 1,372.14 um. A later RTL change needs a reason from a report, a review or a
-failing test.
+failing test: commits b34f611 (mean frequency) and fbb8759 (register
+handshake) each came with tests that fail on the RTL before them.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 018 (commit e1f3910, `runs/018_release.rst`) and names the
-check behind each.
+figures of run 018 (commit e1f3910, `runs/018_release.rst`), the last run
+whose sign-off command said SIGNOFF PASS, and names the check behind each.
+Run 022's figures, and the targets above that it misses, are in its run
+record.
 
 | Target | Limit | Measured (run 018) | Check |
 |---|---|---|---|
@@ -95,35 +108,18 @@ does from commit 80adbd7). Run records are in `runs/`; run 018's is
 `runs/018_release.rst`, run 013's (release 1.1) `runs/013_signoff.rst`,
 and run 009's (release 1.0) `runs/009_release.rst`.
 
-## After run 018
+## Next
 
-The commits after e1f3910 change documents, run records, `make signoff`
-and the tree script:
-
-- ed45fa0 made a fifth tree the default (`sg13g2_buf_2` leaves, an
-  `sg13g2_inv_1` and `sg13g2_inv_4` held beside each gate clone, a
-  `sg13g2_buf_16` root). On run 016's placement it read 4.3435 ns at the
-  slow sinks against 4.3248 ns (run 019, trial g), but `make signoff` of it
-  (run 020) stopped in global route, where the held cells had crowded the
-  register groups of `u_alloc.u_table`. Commit 6c4061a keeps that tree
-  behind `CLOCK_GATE_DRIVERS=1`; the default then built run 018's tree
-  (its tree step wrote a database byte for byte equal to run 018's). With
-  four registers to a clone (run 019, trial i) the held-pair tree met setup
-  in global route and ended it on one region over by one track.
-- c95ba9e gives the default tree a `sg13g2_buf_16` root in place of the
-  `buf_8` (run 019, trial j): on the placed tree the latest arrival moves
-  from 2.455 to 2.432 ns, and the gates' low phase at typical from 4.3082
-  to 4.3066 ns. Routed without the ECO, on the flow's extraction, the
-  insertion read 2.581 ns against 2.626 ns for run 018's block at the same
-  stage.
-- 80adbd7 makes `make signoff` run the clock checks on the sign-off
-  extraction, the one the insertion target is read on.
-
-No `make signoff` of the current commit has been made; run 019's trial j
-routed its tree without the ECO. The next
-step is a clean `make signoff` of it (about three hours on 8 threads) and,
-if it meets every target that release 1.1 meets, `signoff run --release`
-and release 1.2.
+Run 022's misses come from its tree and one net, not from the RTL mends.
+The next layout run needs a second hub cell beside `clock_hub` for the
+branches beyond eight, hub chains back at 500 um a stage (which brings a
+third repeater to every branch, about 0.15 ns, so the insertion needs
+another saving, such as even tree builder levels under each tap: the
+latest tap in run 022 got three where the others got two), and the loads
+of `fanout5377` split by side of the demodulator SRAMs. Then a clean
+`make signoff`, and `signoff run --release` if it meets every target that
+release 1.1 meets. No ECO script or metal patch of an earlier layout is
+left outside the flow: the ECO's rounds are stages of `make signoff`.
 
 ## Run 018, not released
 
