@@ -351,4 +351,7 @@ register request raised, so that every later core access ends with
 ``apb_pslverr`` until ``presetn``, and a reset of one side during an
 access can let the other side take a cleared or half-cleared word. The
 clock gates' enable checks were not timed in its sign-off. Run 022 builds
-the mended RTL (RUN022SUMMARY).
+the mended RTL and is not a release: its hub drives more branches than the
+cell's fanout limit, one net and two tree repeaters miss their transition
+limits, and its insertion delay reads 2.712 ns from ``clk_pri`` and
+2.756 ns from ``clk_red``; its run record gives the figures.

@@ -40,7 +40,23 @@ and the GDS was written at 06:47.
 Sign-off
 ========
 
-SIGNOFFBLOCK
+The sign-off command (started at 06:48 beside the views, the own checks,
+the switching simulation and the long runs) passed design, size,
+structure, placement, equivalence, antenna, crossings (12 of 12 with the
+entry of commit 428c654), grid, parasitics, slack (57 of 57, the gates'
+enable checks among them), corners, bench (17 of 17), clocks (27 of 27),
+constrained, exceptions, sdc, coverage, routing, power, LVS (16 of 16), IR
+drop, macros, gate-level simulation (20 of 20), RTL, mutants and DRC (3 of 3
+decks, no waiver, 4,424 s to its end), and failed two checks::
+
+    SIGNOFF FAIL harebell_sbp (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+    fail die_area_um2/max: 2.3487e+06 (at most 2.3481e+06)
+
+The die is 1,711.68 x 1,372.14 um where run 018's was 1,711.20 um wide:
+the outline script sizes the die from the synthesised area, and the mended
+RTL's synthesis (41,340 cells with buffers) widened it by one site. Its
+record: cell area 817,720 um2, power 40.24 mW, wire 2.912 m, setup
++0.677 ns, hold +0.059 ns, 47,374 timed endpoints.
 
 Electrical failed in every mode::
 
@@ -79,7 +95,23 @@ keep-out, the scan shift through all eight chains (5,370 flops), the
 four-state reset simulation and the views comparison (0 of 14 slacks off
 by more than 0.03 ns, a shifted model refused) passed.
 
-SWITCHINGBLOCK
+The switching simulation (``clk_pri`` at 49.9/50.1%, 200 switches, the
+views' extraction) passed at the sinks at every corner and missed at the
+clock gates' low phase at typical and slow:
+
+=========  ==========  ==========  =========  =========  ==========
+Corner     Mux output  Sinks high  Sinks low  Gates low  Records
+=========  ==========  ==========  =========  =========  ==========
+slow       4.330 ns    4.308       4.320      **4.300**  128 of 128
+typical    4.329 ns    4.328       4.309      **4.299**  128 of 128
+fast       4.330 ns    4.325       4.322      4.314      128 of 128
+=========  ==========  ==========  =========  =========  ==========
+
+The slow gate figure is under 4.3 ns by less than half a picosecond (the
+simulation reports the miss at 291,988.5 ns). No record was lost,
+corrupted or repeated. Against run 018 the slow sinks' high phase gained
+21 ps and the gates' low phase at slow lost 24 ps; the tree's cells are
+the same, so the shift comes from the new regions' loads.
 
 Against run 018
 ===============
@@ -87,14 +119,15 @@ Against run 018
 =========================================  ================  ================
 Figure                                     Run 018           Run 022
 =========================================  ================  ================
-Sign-off verdict                           SIGNOFF PASS      VERDICT22
+Sign-off verdict                           SIGNOFF PASS      SIGNOFF FAIL
 Electrical items                           28 of 28          16 of 28
+Die width                                  1,711.20 um       1,711.68 um
 ``core_clk`` insertion, PRI / RED          2.701 / 2.703 ns  2.712 / 2.756 ns
 ``core_clk`` skew                          0.578 ns          0.577 ns
 Clock-pin slew at slow                     0.267 ns          0.309 ns
-Cell area in the layout                    811,539 um2       817,725 um2
+Cell area (sign-off)                       811,539 um2       817,720 um2
 =========================================  ================  ================
 
 The RTL mends and the gates' enable checks cost no timing item; the
-misses come from the tree step's branch count and stage length and from
-one net round the SRAMs. Nothing of run 022 is released.
+misses come from the tree step's branch count and stage length, one net
+round the SRAMs, and the die's one-site growth. Nothing of run 022 is released.

@@ -36,6 +36,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 019    e1f3910, trials a-i    tree, global rt  --       --       --       --        --     --
 020    ed45fa0                global rt, stop  -0.116   -28.9    --       60*       --     --
 021    fbb8759, 08e222c       sign-off, stop   +0.648   0.000    +0.001   0         --     --
+022    ade5240, 2a56c6d       GDS, sign-off    +0.677   0.000    +0.059   0         0      817,720
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked \*):
@@ -81,3 +82,11 @@ bank SRAM and missed the insertion and skew targets, and its sign-off
 command, stopped before DRC, failed crossings on a renamed flop and
 electrical on one far load. Its slack is the worst in sign-off's timing
 tables (``runs/021_issue22_rebuild.rst``).
+
+Run 022 is ``make signoff`` of commit ade5240, whose tree keeps every tap
+off the FFT bank SRAMs, started at the tree step over run 021's placement,
+with commits 428c654 and 2a56c6d taken in before the steps that read them.
+Its sign-off command failed electrical (the hub's fanout and one net round
+the demodulator SRAMs), and its own checks missed the insertion, the
+clock-pin slew at slow and the gates' low phase in the switching
+simulation, so nothing of it is released (``runs/022_issue22_tree.rst``).

@@ -37,9 +37,18 @@ time the clock gates' enable checks; run 022 built that RTL with
 
 Run 022 (commit 2a56c6d, the flow from the tree step on over run 021's
 synthesis, floorplan and placement of the same inputs, then the ECO's two
-rounds, views, own checks and the sign-off command) SIGNOFFRESULT
+rounds, views, own checks and the sign-off command) is not signed off. Its
+sign-off command passed design, size, structure, placement, equivalence,
+antenna, crossings (12 of 12), grid, parasitics, slack (57 of 57), corners,
+bench, clocks, constrained, exceptions, sdc, coverage, routing, power,
+LVS (16 of 16), IR drop, macros, gate-level simulation, RTL and mutants,
+DRC (3 of 3 decks, no waiver), and failed electrical (16 of 28) and
+goals: the die is 1,711.68 x 1,372.14 um (2.3487e6 um2) against the locked
+2.3481e6 um2, since the outline script widened it by one site from the
+mended RTL's synthesised area (run 018: 1,711.20 um).
 It misses targets that run 018 met:
 
+- `signoff run`, goals: the die area, by one site of width (above);
 - `signoff run`, electrical: `clock_hub` drives ten branch chains against
   the kit's fanout limit of eight, since the 400 um region bound that keeps
   taps off both sides of an FFT bank made ten branches; and two loads of
@@ -51,8 +60,11 @@ It misses targets that run 018 met:
 - `core_clk` insertion on the sign-off extraction: **2.712 ns** in PRI and
   **2.756 ns** in RED against 2.7 ns (run 018: 2.701 and 2.703 ns), with
   skew 0.577 ns (limit 0.6 ns);
-- the switching simulation's sink phase, as in every run since 008
-  (SWITCHING).
+- the switching simulation: the sinks now pass at every corner (slow high
+  4.308 ns, against 4.287 ns in run 018), but the clock gates' low phase
+  reads 4.299 ns at typical and 4.300 ns at slow, under 4.3 ns by less than
+  a picosecond (fast 4.314 ns passes); every record of the 200 switches
+  checks at every corner.
 
 These stand in `signoff/pending`. Run 021 (commit fbb8759) found the
 renamed request flop for the crossings check, the far load behind a
