@@ -398,10 +398,41 @@ foreach branch_group $branch_groups {
   }
 }
 
+# The hub drives one chain a branch, and the kit's fanout limit of eight
+# binds it too: run 022's eight regions made ten branches, and the hub signed
+# off at a fanout of ten, with 0.474 pF on its output and 0.309 ns at the far
+# ends of its 550 um stages. Beyond eight branches a second hub cell, fed by
+# the same net beside the first, takes the eastern half of the branches
+# (ordered by x), so that each hub drives about half the wire.
+set branch_order {}
+foreach branch_group $branch_groups {
+  lappend branch_order [list [lindex [free_point {*}[spread_centre [lindex $branch_group 0]]] 0] $branch_group]
+}
+set branch_groups {}
+foreach entry [lsort -integer -index 0 $branch_order] {
+  lappend branch_groups [lindex $entry 1]
+}
+set branch_hubs {}
+if {[llength $branch_groups] > $group_size} {
+  set east_hub [add_cell $trunk_buffer clock_hub_east [$hub getLocation]]
+  [input_pin $east_hub] connect [[input_pin $hub] getNet]
+  set east_net [drive $east_hub {} clock_hub_east]
+  lappend trunk_nets $east_net
+  set west_count [expr {int(ceil([llength $branch_groups] / 2.0))}]
+  for {set index 0} {$index < [llength $branch_groups]} {incr index} {
+    lappend branch_hubs [expr {$index < $west_count ? [list $hub $hub_net] : [list $east_hub $east_net]}]
+  }
+} else {
+  foreach branch_group $branch_groups {
+    lappend branch_hubs [list $hub $hub_net]
+  }
+}
+
 lassign $hub_point hub_x hub_y
 set tap_nets {}
-foreach branch_group $branch_groups {
+foreach branch_group $branch_groups branch_hub $branch_hubs {
   lassign $branch_group group parts
+  lassign $branch_hub branch_source branch_source_net
   set branch_point [free_point {*}[spread_centre $group]]
   lassign $branch_point x y
   set name clock_branch_[expr {$y < $hub_y ? "south" : "north"}]_[expr {$x < $hub_x ? "west" : "east"}]
@@ -410,7 +441,7 @@ foreach branch_group $branch_groups {
     incr suffix
   }
   append name _$suffix
-  lassign [repeater_chain $hub_net [$hub getLocation] $branch_point $branch_spacing $trunk_buffer $name $hub_stages] branch branch_nets
+  lassign [repeater_chain $branch_source_net [$branch_source getLocation] $branch_point $branch_spacing $trunk_buffer $name $hub_stages] branch branch_nets
   lappend trunk_nets {*}[lrange $branch_nets 1 end]
   set branch_net [drive $branch {} $name]
   lappend trunk_nets $branch_net
@@ -424,8 +455,8 @@ foreach branch_group $branch_groups {
     incr index
   }
 }
-puts [format "Clock tree: %d regions, %d branches, %d taps, %d repeaters to a branch, %d to a tap" \
-  [dict size $regions] [llength $branch_groups] [llength $tap_nets] $hub_stages $tap_stages]
+puts [format "Clock tree: %d regions, %d branches, %d hub cells, %d taps, %d repeaters to a branch, %d to a tap" \
+  [dict size $regions] [llength $branch_groups] [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $branch_hubs *]]] [llength $tap_nets] $hub_stages $tap_stages]
 
 # -----------------------------------------------------------------------------
 # Trunk wiring rule
