@@ -26,11 +26,16 @@ puts "ECO: wires of $destroyed nets destroyed"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 
-# Long rerouted nets can break antenna rules again
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+# Long rerouted nets can break antenna rules again. Each round starts from
+# the checker's count: run 022 inserted three diodes in its first round and
+# none in the next two, and each of those still cost a detailed route.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
   detailed_route {*}$route_arguments
 }
-check_antennas
+if {[check_antennas] > 0} {
+  error "ECO: antenna violations remain after three rounds of repair"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -26,6 +26,7 @@ set report [sta::redirect_string_end]
 set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16}
 set drivers {}
 set isolated {}
+set halved {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} continue
   set pin [get_pins -quiet $name]
@@ -37,6 +38,8 @@ foreach line [split $report "\n"] {
   if {![dict exists $larger $master]} {
     if {$slew > 0.9 * $limit && ![string match sg13g2_buf_* $master]} {
       dict set isolated [get_full_name $driver] $slew
+    } elseif {$slew > 0.9 * $limit && $master eq "sg13g2_buf_16"} {
+      dict set halved [get_full_name $cell] $slew
     } else {
       puts "ECO: [get_full_name $cell] ($master) left at [format %.3f $slew] ns"
     }
@@ -64,6 +67,105 @@ dict for {name slew} $isolated {
                 -buffer_name eco_drive -net_name eco_drive_net]
   puts "ECO: $name ([format %.3f $slew] ns at a load) drives its wire through [get_full_name $buffer]"
 }
+
+# A buf_16 that still drives a load above 90% of the limit has no larger
+# cell: its loads are split in two by place, and a second buf_16 on the same
+# input net beside it takes the half farther from it. In run 022 the net of
+# fanout5377 (buf_16) ran about 600 um round u_demod.u_state0_ram and
+# u_demod.u_message_ram, and two of its loads signed off at 1.032 and
+# 1.002 ns against 1.0 ns.
+proc load_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+set block [ord::get_db_block]
+set half_index 0
+dict for {name slew} $halved {
+  set inst [$block findInst $name]
+  set output {}
+  set input {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+    if {[$iterm isInputSignal]} { set input $iterm }
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2 || [llength [[$output getNet] getBTerms]] > 0} {
+    puts "ECO: $name ([format %.3f $slew] ns at a load) left, [llength $loads] loads"
+    continue
+  }
+  # Two means, seeded by the two loads farthest apart
+  set points {}
+  foreach iterm $loads { lappend points [load_point $iterm] }
+  set seeds {0 0}
+  set widest -1
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $i] xi yi
+      lassign [lindex $points $j] xj yj
+      set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$distance > $widest} {
+        set widest $distance
+        set seeds [list $i $j]
+      }
+    }
+  }
+  set centres [list [lindex $points [lindex $seeds 0]] [lindex $points [lindex $seeds 1]]]
+  for {set round 0} {$round < 10} {incr round} {
+    set sides {}
+    set sums {{0 0 0} {0 0 0}}
+    foreach point $points {
+      lassign $point x y
+      set costs {}
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend costs [expr {abs($x - $cx) + abs($y - $cy)}]
+      }
+      set side [expr {[lindex $costs 1] < [lindex $costs 0] ? 1 : 0}]
+      lappend sides $side
+      lassign [lindex $sums $side] sx sy count
+      lset sums $side [list [expr {$sx + $x}] [expr {$sy + $y}] [incr count]]
+    }
+    for {set side 0} {$side < 2} {incr side} {
+      lassign [lindex $sums $side] sx sy count
+      if {$count > 0} {
+        lset centres $side [list [expr {$sx / $count}] [expr {$sy / $count}]]
+      }
+    }
+  }
+  # The side whose centre lies farther from the buffer moves to the new one
+  lassign [$inst getLocation] bx by
+  set far [expr {abs([lindex $centres 1 0] - $bx) + abs([lindex $centres 1 1] - $by) > \
+                 abs([lindex $centres 0 0] - $bx) + abs([lindex $centres 0 1] - $by) ? 1 : 0}]
+  set moved {}
+  foreach iterm $loads side $sides {
+    if {$side == $far} { lappend moved $iterm }
+  }
+  if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+    puts "ECO: $name ([format %.3f $slew] ns at a load) left, its loads form one group"
+    continue
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] eco_half_$half_index]
+  $twin setLocation $bx $by
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block eco_half_${half_index}_net]
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect [$input getNet] }
+    if {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  puts "ECO: $name ([format %.3f $slew] ns at a load) shares its [llength $loads] loads with eco_half_$half_index, which takes [llength $moved]"
+  incr half_index
+}
+global_connect
 
 detailed_placement
 check_placement
