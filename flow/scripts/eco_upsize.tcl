@@ -35,11 +35,15 @@ foreach line [split $report "\n"] {
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
+  if {$slew > 0.9 * $limit && $master in {sg13g2_buf_8 sg13g2_buf_16}} {
+    if {![dict exists $halved [get_full_name $cell]] || [dict get $halved [get_full_name $cell]] < $slew} {
+      dict set halved [get_full_name $cell] $slew
+    }
+    continue
+  }
   if {![dict exists $larger $master]} {
     if {$slew > 0.9 * $limit && ![string match sg13g2_buf_* $master]} {
       dict set isolated [get_full_name $driver] $slew
-    } elseif {$slew > 0.9 * $limit && $master eq "sg13g2_buf_16"} {
-      dict set halved [get_full_name $cell] $slew
     } else {
       puts "ECO: [get_full_name $cell] ($master) left at [format %.3f $slew] ns"
     }
@@ -68,12 +72,14 @@ dict for {name slew} $isolated {
   puts "ECO: $name ([format %.3f $slew] ns at a load) drives its wire through [get_full_name $buffer]"
 }
 
-# A buf_16 that still drives a load above 90% of the limit has no larger
-# cell: its loads are split in two by place, and a second buf_16 on the same
-# input net beside it takes the half farther from it. In run 022 the net of
-# fanout5377 (buf_16) ran about 600 um round u_demod.u_state0_ram and
-# u_demod.u_message_ram, and two of its loads signed off at 1.032 and
-# 1.002 ns against 1.0 ns.
+# A buf_8 or buf_16 that drives a load above 90% of the limit drives a wire
+# that a larger cell barely shortens: its loads are split in two by place,
+# and a second buf_16 on the same input net beside it takes the half farther
+# from it; the buffer itself becomes a buf_16. In run 022 the second round
+# made fanout5377 a buf_16, and its net, about 600 um round
+# u_demod.u_state0_ram and u_demod.u_message_ram, still signed off two loads
+# at 1.032 and 1.002 ns against 1.0 ns. A buffer whose loads do not split
+# is only upsized.
 proc load_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -95,8 +101,11 @@ dict for {name slew} $halved {
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm ne $output} { lappend loads $iterm }
   }
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    replace_cell [get_cells $name] sg13g2_buf_16
+  }
   if {[llength $loads] < 2 || [llength [[$output getNet] getBTerms]] > 0} {
-    puts "ECO: $name ([format %.3f $slew] ns at a load) left, [llength $loads] loads"
+    puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, [llength $loads] load"
     continue
   }
   # Two means, seeded by the two loads farthest apart
@@ -147,7 +156,7 @@ dict for {name slew} $halved {
     if {$side == $far} { lappend moved $iterm }
   }
   if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
-    puts "ECO: $name ([format %.3f $slew] ns at a load) left, its loads form one group"
+    puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, its loads form one group"
     continue
   }
   set twin [odb::dbInst_create $block [$inst getMaster] eco_half_$half_index]
