@@ -544,7 +544,9 @@ Root                           an ``sg13g2_buf_8`` lead and an ``sg13g2_buf_16``
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then up to 550 um a stage to one branch buffer for every four taps
                                of a region, with the same number of repeaters on every path from
-                               the hub to a tap, double width and spacing on these nets
+                               the hub to a tap, double width and spacing on these nets; beyond
+                               eight branches a second hub cell beside the first drives the
+                               eastern half
 Taps                           up to 110 sinks each, all in one region, whose nets the tree
                                builder takes
 Clock gates                    each gate cloned into groups of at most two registers within
@@ -669,7 +671,11 @@ plain buffer that drives a load above 80% of its limit a cell two sizes
 larger, which keeps its routes, and reroutes again. A register or gate
 whose load passes 90% of the limit gets an ``sg13g2_buf_8`` beside it
 instead, since it has no larger cell (run 021 signed off a register's far
-load at 1.049 ns).
+load at 1.049 ns). An ``sg13g2_buf_8`` or ``sg13g2_buf_16`` whose load passes
+90% becomes a ``buf_16`` and shares its loads with a second ``buf_16`` beside
+it on the same input, which takes the loads on the far side (split in two by
+place), because a larger cell barely shortens such a wire (run 022 signed off
+two loads of a ``buf_16`` round the demodulator SRAMs at 1.032 ns).
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

@@ -268,22 +268,20 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # -----------------------------------------------------------------------------
 # Root and trunk
 # -----------------------------------------------------------------------------
-# The root sits beside the combining stage. A lead buffer of the same cell
-# stands between them: lightly loaded, it lengthens the high phase by about
-# 8 ps at slow, 7 at typical and 3 at fast (Liberty), which the gated
-# registers need at slow and the gates' own low phase allows at typical.
-# The root itself is a buf_16, which drives the first trunk wire about
-# 0.023 ns faster than a buf_8 (run 019, trials g and j, placed tree): run
-# 018 read its insertion 1 and 3 ps over 2.7 ns on the sign-off extraction.
+# The root, a buf_16, sits beside the combining stage; it drives the first
+# trunk wire about 0.023 ns faster than a buf_8 (run 019, trials g and j).
+# Up to run 022 a lightly loaded buf_8 lead stood between them, which
+# lengthens the high phase by about 8 ps at slow, 7 at typical and 3 at fast
+# (Liberty) for the gated registers' sake. With two hub cells the placed
+# tree's sinks keep 30 ps of high phase above 4.3 ns at slow while the
+# gates' low phase falls to 4.294 ns, so the lead is gone.
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }
 set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
 lassign [$combine getLocation] x y
-set root_lead [add_cell $root_buffer clock_root_lead [list $x [expr {$y - 2 * $row_height}]]]
-[input_pin $root_lead] connect $core_net
-set root [add_cell $core_root_buffer clock_root [list $x [expr {$y - 4 * $row_height}]]]
-[input_pin $root] connect [drive $root_lead {} clock_root_lead]
+set root [add_cell $core_root_buffer clock_root [list $x [expr {$y - 2 * $row_height}]]]
+[input_pin $root] connect $core_net
 set root_net [drive $root {} clock_root]
 
 # The hub sits at the centre of the leaf drivers' spread
