@@ -270,33 +270,14 @@ lappend leaf_inputs {*}[buffer_level $core_net $sram_pins $leaf_buffer clock_sra
 # -----------------------------------------------------------------------------
 # The root, a buf_16, sits beside the combining stage; it drives the first
 # trunk wire about 0.023 ns faster than a buf_8 (run 019, trials g and j).
-# A pair of sg13g2_inv_4 leads it, chosen for the duty cycle. The tree's
-# sinks lose high phase from placement to the routed block (16 ps at slow
-# in run 022), while the gates' low phase does not move. On run 023's placed
-# two-hub tree the sinks' shortest high phase and the gates' shortest low
-# phase read at slow:
-#
-#   lead                 sinks high   gates low
-#   none                 4.340 ns     4.284 ns
-#   buf_8 (to run 022)   4.330        4.295
-#   inv_2, inv_4         4.317        4.307
-#   inv_4, inv_4         4.322        4.302
-#   buf_2                4.305        4.320
-#
-# and the pair reads 4.338 and 4.304 ns at typical, 4.336 and 4.321 at fast.
+# The post-tree step puts a pair of inverters ahead of it (cts_repair.tcl).
 foreach iterm $leaf_inputs {
   $iterm disconnect
 }
 set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
 lassign [$combine getLocation] x y
-set root_source $core_net
-foreach index {1 2} {
-  set lead [add_cell sg13g2_inv_4 clock_root_lead_$index [list $x [expr {$y - 2 * $index * $row_height}]]]
-  [input_pin $lead] connect $root_source
-  set root_source [drive $lead {} clock_root_lead_$index]
-}
 set root [add_cell $core_root_buffer clock_root [list $x [expr {$y - 6 * $row_height}]]]
-[input_pin $root] connect $root_source
+[input_pin $root] connect $core_net
 set root_net [drive $root {} clock_root]
 
 # The hub sits at the centre of the leaf drivers' spread

@@ -134,6 +134,47 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
     [lindex $distances [expr {[llength $distances] * 9 / 10}]] [lindex $distances end]]
 }
 
+# -----------------------------------------------------------------------------
+# Root lead
+# -----------------------------------------------------------------------------
+# A pair of sg13g2_inv_4 leads the root, chosen for the duty cycle. The
+# tree's sinks lose high phase from placement to the routed block (16 ps at
+# slow in run 022), while the gates' low phase does not move. On run 023's
+# placed two-hub tree the sinks' shortest high phase and the gates' shortest
+# low phase read at slow:
+#
+#   lead                 sinks high   gates low
+#   none                 4.340 ns     4.284 ns
+#   buf_8 (to run 022)   4.330        4.295
+#   inv_2, inv_4         4.317        4.307
+#   inv_4, inv_4         4.322        4.302
+#   buf_2                4.305        4.320
+#
+# and the pair read 4.338 and 4.304 ns at typical, 4.336 and 4.321 at fast.
+# The pair goes in after the tree builder, whose inverter repair ahead of it
+# would clone the first inverter onto the held combining net.
+set block      [ord::get_db_block]
+set root       [$block findInst clock_root]
+set root_input [$root findITerm A]
+set core_net   [$root_input getNet]
+lassign [$root getLocation] x y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$core_net setDoNotTouch 0
+$root_input disconnect
+set source $core_net
+foreach index {1 2} {
+  set lead [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] clock_root_lead_$index]
+  $lead setLocation $x [expr {$y + 2 * $index * $row_height}]
+  $lead setPlacementStatus PLACED
+  set lead_net [odb::dbNet_create $block clock_root_lead_$index]
+  $lead_net setSigType CLOCK
+  [$lead findITerm A] connect $source
+  [$lead findITerm Y] connect $lead_net
+  set source $lead_net
+}
+$root_input connect $source
+$core_net setDoNotTouch 1
+
 # Scan clock balance between the trees, ahead of the port budgets that
 # follow the trees' mean arrivals
 set_propagated_clock [all_clocks]
