@@ -137,20 +137,22 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
 # -----------------------------------------------------------------------------
 # Root lead
 # -----------------------------------------------------------------------------
-# A pair of sg13g2_inv_4 leads the root, chosen for the duty cycle. The
-# tree's sinks lose high phase from placement to the routed block (16 ps at
-# slow in run 022), while the gates' low phase does not move. On run 023's
-# placed two-hub tree the sinks' shortest high phase and the gates' shortest
-# low phase read at slow:
+# An sg13g2_inv_2 and an sg13g2_inv_4 lead the root, chosen for the duty
+# cycle. The tree's sinks lose high phase from placement to the routed block
+# (16 ps at slow in run 022), while the gates' low phase does not move. On
+# run 023's placed two-hub tree the sinks' shortest high phase and the
+# gates' shortest low phase read at slow:
 #
-#   lead                 sinks high   gates low
-#   none                 4.340 ns     4.284 ns
-#   buf_8 (to run 022)   4.330        4.295
-#   inv_2, inv_4         4.317        4.307
-#   inv_4, inv_4         4.322        4.302
-#   buf_2                4.305        4.320
+#   lead                          sinks high   gates low
+#   none                          4.340 ns     4.284 ns
+#   buf_8 (to run 022)            4.330        4.295
+#   buf_2                         4.305        4.320
+#   inv_4, inv_4 (legalised)      4.326        4.298
+#   inv_2, inv_4 (legalised)      4.322        4.303
+#   inv_4, inv_2 (legalised)      4.316        4.308
 #
-# and the pair read 4.338 and 4.304 ns at typical, 4.336 and 4.321 at fast.
+# and inv_2, inv_4 read 4.339 and 4.303 ns at typical, 4.336 and 4.321 at
+# fast.
 # The pair goes in after the tree builder, whose inverter repair ahead of it
 # would clone the first inverter onto the held combining net.
 set block      [ord::get_db_block]
@@ -162,8 +164,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 $core_net setDoNotTouch 0
 $root_input disconnect
 set source $core_net
-foreach index {1 2} {
-  set lead [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] clock_root_lead_$index]
+foreach index {1 2} master {sg13g2_inv_2 sg13g2_inv_4} {
+  set lead [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_root_lead_$index]
   $lead setLocation $x [expr {$y + 2 * $index * $row_height}]
   $lead setPlacementStatus PLACED
   set lead_net [odb::dbNet_create $block clock_root_lead_$index]
