@@ -139,6 +139,7 @@ module beacon_source
 
     #1;
     forever begin
+      if (hold) wait (!hold);
       red      = use_red;
       period   = red ? red_period : pri_period;
       interval = red ? red_interval : pri_interval;

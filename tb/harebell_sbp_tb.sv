@@ -43,20 +43,47 @@ module harebell_sbp_tb;
   real  pclk_phase;
   real  dl_phase;
 
+  // A stopped clock sleeps until it runs again and then resumes on the grid
+  // of edges that it had before it stopped. Ticking through the stop would
+  // cost a simulator step at every missed edge.
+  function automatic real resume_delay(realtime stopped_at, real step);
+    longint step_ps;
+    longint idle_ps;
+    step_ps = longint'(step * 1000.0);
+    idle_ps = longint'(($realtime - stopped_at) * 1000.0);
+    return real'(step_ps - idle_ps % step_ps) / 1000.0;
+  endfunction
+
   initial begin
+    realtime stopped_at;
     wait (clocks_ready);
     #(pri_phase);
     forever begin
-      #(pri_period / 2.0);
+      if (pri_running) begin
+        #(pri_period / 2.0);
+      end else begin
+        stopped_at = $realtime;
+        wait (pri_running);
+        #(resume_delay(stopped_at, pri_period / 2.0));
+      end
       if (pri_running) clk_pri = ~clk_pri;
     end
   end
 
   initial begin
+    realtime stopped_at;
+    real     half;
     wait (clocks_ready);
     #(red_phase);
     forever begin
-      #(clk_red ? red_high * red_period : (1.0 - red_high) * red_period);
+      half = clk_red ? red_high * red_period : (1.0 - red_high) * red_period;
+      if (red_running) begin
+        #(half);
+      end else begin
+        stopped_at = $realtime;
+        wait (red_running);
+        #(resume_delay(stopped_at, half));
+      end
       if (red_running) clk_red = ~clk_red;
     end
   end
@@ -74,9 +101,16 @@ module harebell_sbp_tb;
   end
 
   initial begin
+    realtime stopped_at;
     wait (clocks_ready);
     forever begin
-      #(SCAN_CLK_PERIOD / 2.0);
+      if (scan_running) begin
+        #(SCAN_CLK_PERIOD / 2.0);
+      end else begin
+        stopped_at = $realtime;
+        wait (scan_running);
+        #(resume_delay(stopped_at, SCAN_CLK_PERIOD / 2.0));
+      end
       if (scan_running) scan_clk = ~scan_clk;
     end
   end
@@ -283,8 +317,15 @@ module harebell_sbp_tb;
   // Samples come every 400 reference cycles in the workload, as in RED. The
   // other runs send one every 200 cycles, which halves their run time and is
   // well above the 4 x CHANNELS + 9 cycles that the demodulator needs.
+  //
+  // The lock, window and band-edge runs count their bursts, frames and checks
+  // in samples alone, so they send one every 140 cycles, as the trace does.
+  // Reseed and RED timing place register reads between a sweep and the next
+  // strobe, and detect cuts a record with a downlink reset timed in ns, so
+  // these keep 200.
   localparam int WORKLOAD_INTERVAL = 400;
   localparam int SHORT_INTERVAL    = 200;
+  localparam int FAST_INTERVAL     = 140;
 
   function automatic void default_settings();
     settings.decimation_pri     = 1;
@@ -2214,7 +2255,11 @@ module harebell_sbp_tb;
     dl_phase            = DL_CLK_PERIOD * random.uniform();
     source.pri_period   = pri_period;
     source.red_period   = red_period;
-    source.pri_interval = test == "workload" ? WORKLOAD_INTERVAL : SHORT_INTERVAL;
+    case (test)
+      "workload":                      source.pri_interval = WORKLOAD_INTERVAL;
+      "lock", "window", "band_edges": source.pri_interval = FAST_INTERVAL;
+      default:                         source.pri_interval = SHORT_INTERVAL;
+    endcase
     source.red_interval = source.pri_interval;
     source.noise        = new(seed * 7919 + 1);
     downlink.random     = new(seed * 104729 + 3);
