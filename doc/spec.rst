@@ -496,9 +496,16 @@ phase. The reference's 49.9% duty leaves 31 ps between its high phase (4.331
 ns) and the 4.3 ns that every sink must keep, and the root and trunk give
 back about 10 ps. Groups of five registers within 40 um (about 30 fF) took
 up to 46 ps in runs 013 and 015, so a group now holds at most two registers
-within 20 um (about 9 fF, about 30 ps). A lightly loaded ``sg13g2_buf_8``
-ahead of the root adds about 8 ps of high phase at slow and 7 ps at typical,
-which the gates' own low phase allows. The 56 gates of the netlist then
+within 20 um (about 9 fF, about 30 ps). The cells between the combining
+stage and the root share the remaining margin between the sinks' high phase
+and the gates' own low phase, and they are chosen on the placed tree. Up to
+run 022 an ``sg13g2_buf_8`` led the root. With the two hub cells of run 023
+it left the gates' low phase at 4.295 ns at slow on the placed tree, and an
+``sg13g2_inv_2`` followed by an ``sg13g2_inv_4`` ahead of the root reads
+4.322 ns at the sinks (high) and 4.303 ns at the gates (low) at slow, 4.339
+and 4.303 ns at typical. In run 022 the sinks lost a further 16 ps from the
+placed tree to the switching simulation of the routed block, and the gates
+none. The 56 gates of the netlist then
 become about 1,950 clones. Every clone needs the gate's enable one cycle
 ahead of the clock edge, less the gating setup time of 0.36 ns and the
 clone's early clock of about 0.15 ns, so the enable is carried to each group
@@ -518,7 +525,7 @@ With the earlier ``sg13g2_buf_16`` root and ``sg13g2_buf_2`` leaves the
 high phase at the sinks spread from 4.339 to 4.414 ns at the slow corner.
 
 On run 016's routed block (sign-off extraction, slow) the trunk and the
-tree builder's levels, with the lead buffer, left the high phase within
+tree builder's levels, with the ``buf_8`` lead of that tree, left the high phase within
 3 ps of the combining stage's, and the whole loss came from the last stage:
 30.5 ps in a ``buf_4`` leaf and 33.2 ps in a gate clone. The slow Liberty
 gives a ``buf_4`` at a leaf's 10 to 35 fF 20 to 24 ps of loss, a ``buf_2``
@@ -539,8 +546,9 @@ resized, and no buffer stands between a test mux and its gate.
 ============================== ===================================================================
 Level                          Build
 ============================== ===================================================================
-Root                           an ``sg13g2_buf_8`` lead and an ``sg13g2_buf_16`` root in series
-                               beside the combining gate (two ``buf_8`` up to run 018)
+Root                           an ``sg13g2_inv_2`` and an ``sg13g2_inv_4`` ahead of an
+                               ``sg13g2_buf_16`` root beside the combining gate (a ``buf_8`` lead
+                               up to run 022, two ``buf_8`` up to run 018)
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then up to 550 um a stage to one branch buffer for every four taps
                                of a region, with the same number of repeaters on every path from
