@@ -394,27 +394,34 @@ foreach branch_group $branch_groups {
 
 # The hub drives one chain a branch, and the kit's fanout limit of eight
 # binds it too: run 022's eight regions made ten branches, and the hub signed
-# off at a fanout of ten, with 0.474 pF on its output and 0.309 ns at the far
-# ends of its 550 um stages. Beyond eight branches a second hub cell, fed by
-# the same net beside the first, takes the eastern half of the branches
-# (ordered by x), so that each hub drives about half the wire.
-set branch_order {}
-foreach branch_group $branch_groups {
-  lappend branch_order [list [lindex [free_point {*}[spread_centre [lindex $branch_group 0]]] 0] $branch_group]
-}
-set branch_groups {}
-foreach entry [lsort -integer -index 0 $branch_order] {
-  lappend branch_groups [lindex $entry 1]
-}
+# off at a fanout of ten. Beyond eight branches a second hub cell, fed by the
+# same net beside the first, drives the chains whose branch point lies north
+# of the hub, and the first keeps the southern ones. Chains that leave the
+# hub the same way then share a net and its route: in run 023, whose hubs
+# split the branches by x, the south-east chain alone on its hub's net
+# routed about 2,000 um round the FFT logic.
+lassign $hub_point hub_x hub_y
 set branch_hubs {}
 if {[llength $branch_groups] > $group_size} {
-  set east_hub [add_cell $trunk_buffer clock_hub_east [$hub getLocation]]
-  [input_pin $east_hub] connect [[input_pin $hub] getNet]
-  set east_net [drive $east_hub {} clock_hub_east]
-  lappend trunk_nets $east_net
-  set west_count [expr {int(ceil([llength $branch_groups] / 2.0))}]
+  set north_hub [add_cell $trunk_buffer clock_hub_north [$hub getLocation]]
+  [input_pin $north_hub] connect [[input_pin $hub] getNet]
+  set north_net [drive $north_hub {} clock_hub_north]
+  lappend trunk_nets $north_net
+  # Each hub keeps within the fanout limit: the southern count is clamped,
+  # taking chains in order of their branch point's y
+  set order {}
+  set south_count 0
   for {set index 0} {$index < [llength $branch_groups]} {incr index} {
-    lappend branch_hubs [expr {$index < $west_count ? [list $hub $hub_net] : [list $east_hub $east_net]}]
+    set branch_y [lindex [free_point {*}[spread_centre [lindex $branch_groups $index 0]]] 1]
+    lappend order [list $branch_y $index]
+    if {$branch_y < $hub_y} {
+      incr south_count
+    }
+  }
+  set south_count [expr {min($group_size, max($south_count, [llength $branch_groups] - $group_size))}]
+  set branch_hubs [lrepeat [llength $branch_groups] [list $north_hub $north_net]]
+  foreach entry [lrange [lsort -real -index 0 $order] 0 [expr {$south_count - 1}]] {
+    lset branch_hubs [lindex $entry 1] [list $hub $hub_net]
   }
 } else {
   foreach branch_group $branch_groups {
@@ -422,7 +429,6 @@ if {[llength $branch_groups] > $group_size} {
   }
 }
 
-lassign $hub_point hub_x hub_y
 set tap_nets {}
 foreach branch_group $branch_groups branch_hub $branch_hubs {
   lassign $branch_group group parts

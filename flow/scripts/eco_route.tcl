@@ -13,6 +13,42 @@ source flow/scripts/fastroute.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set block [ord::get_db_block]
+
+# Hub sides
+# With two hub cells, the branch chains that start south of the hubs share
+# one hub net and the others the second. In run 023 the hubs split the
+# branches by x, and the south-east chain, alone among the eastern half's
+# northern chains, routed about 2,000 um round the FFT logic (0.570 ns at
+# its first repeater at slow); run 022 had routed it beside the south-west
+# chains on one net (0.309 ns). From run 024 the tree step assigns them so,
+# and names the second hub clock_hub_north.
+set south_hub [$block findInst clock_hub]
+set north_hub [$block findInst clock_hub_east]
+if {$south_hub ne "NULL" && $north_hub ne "NULL"} {
+  lassign [$south_hub getLocation] hub_x hub_y
+  set south_net [[$south_hub findITerm X] getNet]
+  set north_net [[$north_hub findITerm X] getNet]
+  set chains {}
+  foreach net [list $south_net $north_net] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend chains $iterm $net
+      }
+    }
+  }
+  set moved 0
+  foreach {iterm net} $chains {
+    lassign [[$iterm getInst] getLocation] x y
+    set target [expr {$y < $hub_y ? $south_net : $north_net}]
+    if {$target ne $net} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+  puts "ECO: $moved branch chains moved to the hub of their side"
+}
+
 global_route -congestion_iterations 30 -verbose
 
 set destroyed 0
