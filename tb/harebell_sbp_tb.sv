@@ -1720,6 +1720,115 @@ module harebell_sbp_tb;
     logic [31:0] mask;
   } register_t;
 
+  // rst_n at a set of points around the start of a write's access phase,
+  // while the slave may still wait for the previous write's handshake. The
+  // write must end within the 4096-cycle wait limit, two cycles more for the
+  // access phase, and THRESHOLD must read its reset value afterwards. A write
+  // still under way two edges before its end must end with pslverr, and
+  // nearer the end the outcome is free.
+  localparam int  RESET_POINTS     = 12;
+  localparam real RESET_POINT_STEP = 7.0;
+  localparam int  ACCESS_LIMIT     = 4096 + 2;
+
+  task automatic reset_against_write();
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    bit          finished;
+    bit          low_at_edge[$];
+    bit          in_reset;
+    real         delay;
+    int          overlapped;
+    int          refused;
+
+    overlapped = 0;
+    refused    = 0;
+    for (int k = 0; k < RESET_POINTS; k++) begin
+      delay = 3.37 + RESET_POINT_STEP * k;
+      write_reg(REG_THRESHOLD, 32'h1000 + 32'(k));
+
+      // Second write back to back, rst_n pulse and access-phase edges
+      finished = 1'b0;
+      low_at_edge.delete();
+      fork
+        begin
+          apb.transfer(1'b1, REG_THRESHOLD, 32'h2000 + 32'(k), unused, error, completed);
+          finished = 1'b1;
+        end
+        begin
+          #(delay);
+          core_reset();
+        end
+        begin
+          while (!finished) begin
+            @(posedge pclk);
+            if (!finished && apb_psel && apb_penable) low_at_edge.push_back(!rst_n);
+          end
+        end
+      join
+
+      if (!completed) begin
+        fail($sformatf("write with rst_n at +%0.2f ns never completed", delay));
+      end else if (apb.last_wait + 1 > ACCESS_LIMIT) begin
+        fail($sformatf("write with rst_n at +%0.2f ns took an access phase of %0d cycles", delay, apb.last_wait + 1));
+      end
+
+      // Under way at an edge two or more before the end
+      in_reset = 1'b0;
+      for (int edge_index = 0; edge_index < low_at_edge.size() - 2; edge_index++) begin
+        if (low_at_edge[edge_index]) in_reset = 1'b1;
+      end
+      if (in_reset) begin
+        overlapped++;
+        if (!error) fail($sformatf("write overlapped by rst_n at +%0.2f ns ended without pslverr", delay));
+      end
+      if (error) refused++;
+
+      wait_core_ready();
+      read_reg(REG_THRESHOLD, data);
+      if (data !== 32'h200)
+        fail($sformatf("THRESHOLD reads 0x%08h after rst_n at +%0.2f ns, not its reset value 0x200", data, delay));
+    end
+    note($sformatf("rst_n against a write: %0d of %0d points overlapped, %0d ended with pslverr",
+                   overlapped, RESET_POINTS, refused));
+  endtask
+
+  // Core register accesses back to back, outside a switch and a reset
+  localparam int WAIT_STATE_ACCESSES = 16;
+
+  task automatic core_wait_states();
+    logic [31:0] data;
+    int          lengths[$];
+    int          shortest;
+    int          longest;
+    int          allowed_shortest;
+    int          allowed_longest;
+
+    for (int k = 0; k < WAIT_STATE_ACCESSES; k++) begin
+      write_reg(REG_THRESHOLD, 32'h0100 + 32'(k));
+      lengths.push_back(apb.last_wait + 1);
+      read_reg(REG_THRESHOLD, data);
+      lengths.push_back(apb.last_wait + 1);
+      if (data !== 32'h0100 + 32'(k)) fail($sformatf("THRESHOLD reads 0x%08h, expected 0x%08h", data, 32'h0100 + 32'(k)));
+    end
+
+    // Shortest and longest access phase
+    allowed_shortest = mode_red ? 7 : 6;
+    allowed_longest  = 7;
+    shortest         = lengths[0];
+    longest          = lengths[0];
+    foreach (lengths[k]) begin
+      if (lengths[k] < shortest) shortest = lengths[k];
+      if (lengths[k] > longest) longest = lengths[k];
+    end
+    if (shortest < allowed_shortest || longest > allowed_longest)
+      fail($sformatf("core accesses in %0s took %0d to %0d pclk cycles, expected %0d to %0d",
+                     mode_red ? "RED" : "PRI", shortest, longest, allowed_shortest, allowed_longest));
+    else
+      note($sformatf("core accesses in %0s: %0d to %0d pclk cycles", mode_red ? "RED" : "PRI", shortest, longest));
+  endtask
+
   task automatic run_registers();
     register_t   resets[$];
     register_t   writable[$];
@@ -1796,6 +1905,10 @@ module harebell_sbp_tb;
       write_reg(writable[k].address, 32'h0);
       expect_reg(writable[k].address, 32'h0);
     end
+
+    // Wait states in PRI
+    core_wait_states();
+    write_reg(REG_THRESHOLD, 32'h0);
 
     // Read-only registers refuse writes and keep their value
     read_only = '{REG_ID, REG_STATUS, REG_TIME_SECONDS, REG_TIME_FRACTION, REG_PPS_FRACTION,
@@ -1902,6 +2015,9 @@ module harebell_sbp_tb;
     wait_core_ready();
     expect_reg(REG_MODE, 32'h4);
 
+    // Core reset against a waiting write
+    reset_against_write();
+
     // A switch to a stopped reference gives up after 4096 pclk cycles with
     // the request kept, and completes once the reference runs
     red_running = 1'b0;
@@ -1929,6 +2045,9 @@ module harebell_sbp_tb;
     if (data[3:0] != 4'h3) fail($sformatf("MODE reads 0x%0h after the reference started", data[3:0]));
     wait_core_ready();
     expect_reg(REG_STATUS, 32'h1, 32'h1);
+
+    // Wait states in RED
+    core_wait_states();
   endtask
 
   // ===========================================================================
