@@ -242,20 +242,32 @@ chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
 failure (a noise-free burst whose loop rests 7.8 Hz off can lose frame
 sync).
 
-The bench is over its time budget: the requirements allow twelve runs
-totalling under 40 seconds, and the ten listed runs took 58 to 60 s in all
-by the sign-off command's own note (CI check of commit 3bd21c1 on six
-cores, and a bench run beside the flow), of which the band-edge run takes
-about 10 s. The nine runs before it took 47 to 49 s on the same loaded
-machine; no run was timed on an idle one.
+The bench's time budget is not shown to be met: the requirements allow
+twelve runs totalling under 40 seconds. Commit 74dbb91 keeps stopped clocks
+and held samples from ticking and gives the lock, window and band-edge runs
+a sample every 140 cycles; the ten listed runs then took 40.4 and 41.1 s by
+the sign-off command's note (from 49.9 and 53.1 s), and 36.4 s with the
+checks of commit d16a50d, each on a machine loaded by a layout run, where
+the same binary varied by 30 to 50% from run to run. No run was timed on
+an idle machine. The detect run keeps its 200-cycle interval: at 150 cycles
+it failed with "beat 4 of a record was never offered", since its downlink
+reset comes 1 ns after the last beat and the store sender drops its
+confirmation request in that reset, so whether the core sees the
+confirmation likely depends on where a `core_clk` edge falls. That run
+passes at 200 cycles with seed 1; other seeds were not tried.
 
-Seven mutants survive the listed bench runs. The specification's
-verification section gives why six of them change no port under any input
-that the interface supports. The seventh, `past_half` stuck at 0 in the time
-base, is a real fault that only half a second of simulated time shows; the
-listed runs cannot reach it. `+test=pps_second` among the long runs checks
-that edge, but it has not been run against the mutant. The sign-off's mutant check passes with 26 of 30 and 17 of 20
-in control logic.
+Seven mutants survive the listed bench runs (7, 9, 15, 32, 91, 92 and
+107). The specification's verification section gives why six of them
+change no port under any input that the interface supports. The seventh,
+`past_half` stuck at 0 in the time base, is a real fault that only half a
+second of simulated time shows; the listed runs cannot reach it.
+`+test=pps_second` among the long runs checks that edge, but it has not
+been run against the mutant. Mutant 105 (the slave's `core_request` raised
+one `pclk` cycle late) survived from the handshake mend of commit fbb8759
+until commit d16a50d, whose registers run checks the wait states of
+back-to-back core accesses. The sign-off's mutant check passes with 26 of
+30 and 17 of 20 in control logic (a `--only` run of the mutant group on
+commit d16a50d's bench).
 
 ## Layout of the repository
 
