@@ -554,7 +554,8 @@ Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the ce
                                of a region, with the same number of repeaters on every path from
                                the hub to a tap, double width and spacing on these nets; beyond
                                eight branches a second hub cell beside the first drives the
-                               eastern half
+                               chains whose branch point lies north of the hub, each hub at most
+                               eight
 Taps                           up to 110 sinks each, all in one region, whose nets the tree
                                builder takes
 Clock gates                    each gate cloned into groups of at most two registers within
@@ -584,8 +585,15 @@ each band between SRAMs from 400 um wide, and the open rows. The FFT bank
 SRAMs (417 um) count as well, because in run 021 one tap served both sides
 of ``u_fft.u_bank1_ram`` and its routed subtree ran round the SRAM. A tap of up
 to 110 sinks gets four levels from the tree builder (16 clusters of seven),
-so taps of about equal size end with equal levels. Trunk paths run along
-the L-shaped route that crosses no macro.
+so taps of about equal size end with equal levels. Trunk repeaters stand
+along the L-shaped route that crosses no macro, but the router chooses the
+wire's path. No clock route was found straight south from the hub through
+the FFT logic (x 430 to 860 um, y 320 to 720 um) in runs 022 and 023: the
+south-east chain's first stage, about 400 um south of the hub, was reached
+round the west of that logic, at 0.309 ns at slow in run 022, where it
+shared the south-west chains' net, and at 0.570 ns in run 023, where it
+had a hub net of its own (about 2,000 um of detour). Chains that leave the
+hub the same way therefore share a hub cell.
 
 The delay cells on ``pclk`` and ``dl_clk`` serve shift, where every tree
 carries ``scan_clk``: without them the short trees launch about 2 ns ahead
