@@ -14,6 +14,58 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 
+# SRAM pin diodes
+# The ECO's legalisation can push the diode of an SRAM input across the
+# SRAM. In run 023 sram_antenna_776, on the net of u_demod.u_state1_ram's
+# A_DIN[41], stood above the SRAM, 70 um from its pin on the bottom edge,
+# and the net, routed over the SRAM on Metal5, shorted the SRAM's supply
+# straps in both reroutes. A diode that does not lie on the outer side of
+# the edge that its SRAM input sits on is put back one row outside that
+# edge and legalised there. The diodes of SRAM outputs stand at the gates
+# that the outputs drive, and the rows at the SRAM pins are too full to
+# bring every diode closer (tried on run 023: 735 diodes more than 20 um
+# from their pins ended up to 287 um away).
+set dbu        [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_diodes {}
+foreach inst [$block getInsts] {
+  if {![string match sram_antenna_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box  [$inst getBBox]
+    set edge [$macro getBBox]
+    set edges [list [expr {abs($pin_y - [$edge yMin])}] bottom [expr {abs($pin_y - [$edge yMax])}] top \
+                    [expr {abs($pin_x - [$edge xMin])}] left [expr {abs($pin_x - [$edge xMax])}] right]
+    set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    switch $side {
+      bottom { set outside [expr {[$box yMax] <= [$edge yMin]}] }
+      top    { set outside [expr {[$box yMin] >= [$edge yMax]}] }
+      left   { set outside [expr {[$box xMax] <= [$edge xMin]}] }
+      right  { set outside [expr {[$box xMin] >= [$edge xMax]}] }
+    }
+    if {$outside} continue
+    switch $side {
+      bottom { $inst setLocation $pin_x [expr {[$edge yMin] - $row_height}] }
+      top    { $inst setLocation $pin_x [$edge yMax] }
+      left   { $inst setLocation [expr {[$edge xMin] - [[$inst getMaster] getWidth]}] $pin_y }
+      right  { $inst setLocation [$edge xMax] $pin_y }
+    }
+    lappend moved_diodes [list $inst $iterm]
+  }
+}
+if {[llength $moved_diodes] > 0} {
+  detailed_placement
+  foreach entry $moved_diodes {
+    lassign $entry inst iterm
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    puts [format "ECO: diode %s back beside %s/%s, %.1f um from it" [$inst getName] [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]]
+  }
+}
+
 # Hub sides
 # With two hub cells, the branch chains that start south of the hubs share
 # one hub net and the others the second. In run 023 the hubs split the
