@@ -168,7 +168,7 @@ foreach index {1 2} master {sg13g2_inv_2 sg13g2_inv_4} {
   set lead [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_root_lead_$index]
   $lead setLocation $x [expr {$y + 2 * $index * $row_height}]
   $lead setPlacementStatus PLACED
-  set lead_net [odb::dbNet_create $block clock_root_lead_$index]
+  set lead_net [odb::dbNet_create $block clock_root_lead_${index}_net]
   $lead_net setSigType CLOCK
   [$lead findITerm A] connect $source
   [$lead findITerm Y] connect $lead_net
