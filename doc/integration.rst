@@ -350,8 +350,9 @@ that falls just before a ``pclk`` edge in a core access can leave the
 register request raised, so that every later core access ends with
 ``apb_pslverr`` until ``presetn``, and a reset of one side during an
 access can let the other side take a cleared or half-cleared word. The
-clock gates' enable checks were not timed in its sign-off. Run 022 builds
-the mended RTL and is not a release: its hub drives more branches than the
-cell's fanout limit, one net and two tree repeaters miss their transition
-limits, and its insertion delay reads 2.712 ns from ``clk_pri`` and
-2.756 ns from ``clk_red``; its run record gives the figures.
+clock gates' enable checks were not timed in its sign-off. Runs 022 and
+023 build the mended RTL and are not releases. Run 023 meets the
+insertion delay (2.499 ns from ``clk_pri``, 2.534 ns from ``clk_red``), its
+hub and transition limits and the die, and misses hold in shift at the APB
+request registers (-0.142 ns at slow) and, by up to 2 ps, the clock gates'
+low phase in the switching simulation; its run record gives the figures.

@@ -503,9 +503,9 @@ run 022 an ``sg13g2_buf_8`` led the root. With the two hub cells of run 023
 it left the gates' low phase at 4.295 ns at slow on the placed tree, and an
 ``sg13g2_inv_2`` followed by an ``sg13g2_inv_4`` ahead of the root reads
 4.322 ns at the sinks (high) and 4.303 ns at the gates (low) at slow, 4.339
-and 4.303 ns at typical. In run 022 the sinks lost a further 16 ps from the
-placed tree to the switching simulation of the routed block, and the gates
-none. The 56 gates of the netlist then
+and 4.303 ns at typical. From the placed tree to the switching simulation
+of the routed block the sinks lost 16 ps at slow in run 022 and 14 ps in
+run 023, and the gates none and 5 ps, so run 023's gates read 4.298 ns. The 56 gates of the netlist then
 become about 1,950 clones. Every clone needs the gate's enable one cycle
 ahead of the clock edge, less the gating setup time of 0.36 ns and the
 clone's early clock of about 0.15 ns, so the enable is carried to each group

@@ -37,6 +37,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 020    ed45fa0                global rt, stop  -0.116   -28.9    --       60*       --     --
 021    fbb8759, 08e222c       sign-off, stop   +0.648   0.000    +0.001   0         --     --
 022    ade5240, 2a56c6d       GDS, sign-off    +0.677   0.000    +0.059   0         0      817,720
+023    fd644b2, 78d704b       GDS, sign-off    +0.440   0.000    -0.142   0         0      820,290
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked \*):
@@ -90,3 +91,14 @@ Its sign-off command failed electrical (the hub's fanout and one net round
 the demodulator SRAMs), and its own checks missed the insertion, the
 clock-pin slew at slow and the gates' low phase in the switching
 simulation, so nothing of it is released (``runs/022_issue22_tree.rst``).
+
+Run 023 is ``make signoff`` of commit fd644b2 from the floorplan on, with
+the die frozen, two hub cells and an inverter pair ahead of the root; its
+ECO took the reroute script of commit 78d704b for a third reroute, after
+its first two left Metal5 shorts at a diode pushed across an SRAM. Its
+sign-off command failed slack on hold in ``shift`` at the APB request
+registers (29 endpoints, -0.142 ns at slow) and two open-item rows that no
+longer fail, and its own checks passed the insertion (2.499 ns) and the
+clock-pin slew; the gates' low phase in the switching simulation missed
+by up to 2 ps (``runs/023_frozen_die_hub_sides.rst``). Its TNS column is
+setup's.

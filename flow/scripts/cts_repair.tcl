@@ -139,7 +139,8 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
 # -----------------------------------------------------------------------------
 # An sg13g2_inv_2 and an sg13g2_inv_4 lead the root, chosen for the duty
 # cycle. The tree's sinks lose high phase from placement to the routed block
-# (16 ps at slow in run 022), while the gates' low phase does not move. On
+# (16 ps at slow in run 022, 14 in run 023), the gates' low phase less
+# (none in run 022, 5 ps in run 023). On
 # run 023's placed two-hub tree the sinks' shortest high phase and the
 # gates' shortest low phase read at slow:
 #

@@ -9,17 +9,17 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 022](doc/layout.png)
+![Routed layout, run 023](doc/layout.png)
 
-The picture is the routed block of run 022 after its ECO, made by
+The picture is the routed block of run 023 after its ECO, made by
 `flow/scripts/picture.tcl` with the settings of `make final-picture`.
 
 ## Status
 
 **Release 1.1 (run 013, commit 095aa81) stays the hand-off.** The RTL after
 it mends three faults that release 1.1 carries, and the constraints now
-time the clock gates' enable checks; run 022 built that RTL with
-`make signoff` and is not signed off (below). The mends are:
+time the clock gates' enable checks; runs 022 and 023 built that RTL with
+`make signoff` and are not signed off (below). The mends are:
 
 - the record's mean frequency is the circular mean of the NCO word, so a
   carrier on bin -256 reads 0x7ffea where it read 0x0ba19 (bench run
@@ -35,42 +35,38 @@ time the clock gates' enable checks; run 022 built that RTL with
   fast (run 021's sign-off tables: setup +7.406 and +11.657 ns, hold
   +0.283 and +0.272 ns at fast).
 
-Run 022 (commit 2a56c6d, the flow from the tree step on over run 021's
-synthesis, floorplan and placement of the same inputs, then the ECO's two
-rounds, views, own checks and the sign-off command) is not signed off. Its
-sign-off command passed design, size, structure, placement, equivalence,
-antenna, crossings (12 of 12), grid, parasitics, slack (57 of 57), corners,
-bench, clocks, constrained, exceptions, sdc, coverage, routing, power,
-LVS (16 of 16), IR drop, macros, gate-level simulation, RTL and mutants,
-DRC (3 of 3 decks, no waiver), and failed electrical (16 of 28) and
-goals: the die is 1,711.68 x 1,372.14 um (2.3487e6 um2) against the locked
-2.3481e6 um2, since the outline script widened it by one site from the
-mended RTL's synthesised area (run 018: 1,711.20 um).
-It misses targets that run 018 met:
+Run 023 (`make signoff` of commit fd644b2 from the floorplan on, with the
+die frozen at 1,711.20 x 1,372.14 um, a second hub cell for the branches
+beyond eight, an inverter pair ahead of the clock root, and the ECO's
+reroute script of commit 78d704b) is not signed off. Its sign-off command
+passed 25 checks, DRC (3 of 3 decks, no waiver), LVS (16 of 16), crossings,
+clocks, gate-level simulation, mutants and the goals among them, and failed
+one target:
 
-- `signoff run`, goals: the die area, by one site of width (above);
-- `signoff run`, electrical: `clock_hub` drives ten branch chains against
-  the kit's fanout limit of eight, since the 400 um region bound that keeps
-  taps off both sides of an FFT bank made ten branches; and two loads of
-  `fanout5377`, whose net runs round the demodulator SRAMs, read 1.032 and
-  1.002 ns against 1.0 ns at slow;
-- clock-pin slew at slow: 0.309 and 0.307 ns at two branch repeaters
-  against 0.30 ns, from the 550 um hub chains (typical 0.252, fast
-  0.218 ns pass);
-- `core_clk` insertion on the sign-off extraction: **2.712 ns** in PRI and
-  **2.756 ns** in RED against 2.7 ns (run 018: 2.701 and 2.703 ns), with
-  skew 0.577 ns (limit 0.6 ns);
-- the switching simulation: the sinks now pass at every corner (slow high
-  4.308 ns, against 4.287 ns in run 018), but the clock gates' low phase
-  reads 4.299 ns at typical and 4.300 ns at slow, under 4.3 ns by less than
-  a picosecond (fast 4.314 ns passes); every record of the 200 switches
-  checks at every corner.
+- `signoff run`, slack: hold in `shift` from the APB inputs to the slave's
+  request registers, 29 endpoints at slow (worst -0.142 ns, `apb_paddr[10]`
+  to `u_apb.u_slave.request_address[8]`), 22 at typical and 24 at fast.
+  The ECO's `shift` sessions had left them at +0.060 ns; the ECO's last
+  reroute then moved four branch chains to the hub of their side after the
+  timing sessions. The path's input delay, which counts from the mean
+  `scan_clk` arrival, started at 3.780 ns in a timing session of the ECO's
+  database before its reroutes and at 3.443 ns in sign-off's report of the
+  final block, with the same cells on the path; the cause of that shift is
+  not traced further. The tree
+  step builds the hubs by side from commit 364ef2f, so the next run's
+  sessions time the final tree.
 
-These stand in `signoff/pending`. Run 021 (commit fbb8759) found the
-renamed request flop for the crossings check, the far load behind a
-register that the ECO's second round now buffers, and a tree that crossed
-an FFT bank SRAM (insertion 2.874 ns, skew 0.809 ns); its record is
-`runs/021_issue22_rebuild.rst`, run 022's `runs/022_issue22_tree.rst`.
+Electrical and goals failed only on run 022's open-item rows, which no
+longer fail and are gone. The own checks met the `core_clk` insertion
+(**2.499 ns** PRI, **2.534 ns** RED on the sign-off extraction), the skew
+(0.441 ns) and the clock-pin slew (0.289 ns at slow). The switching
+simulation missed again at the clock gates' low phase, 4.298 ns at slow
+and 4.300 ns at typical against 4.3 ns (sinks 4.308 ns at slow; fast
+passes), with every record of the 200 switches checked. These stand in
+`signoff/pending`, and the run's record is
+`runs/023_frozen_die_hub_sides.rst`. Run 022 (`runs/022_issue22_tree.rst`)
+missed on the hub's fanout, one net round the demodulator SRAMs, the die
+area, the insertion (2.712 ns) and the clock-pin slew, which run 023 mends.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -85,7 +81,7 @@ handshake) each came with tests that fail on the RTL before them.
 The table compares the targets of the Harebell-SBP requirements with the
 figures of run 018 (commit e1f3910, `runs/018_release.rst`), the last run
 whose sign-off command said SIGNOFF PASS, and names the check behind each.
-Run 022's figures, and the targets above that it misses, are in its run
+Run 023's figures, and the targets above that it misses, are in its run
 record.
 
 | Target | Limit | Measured (run 018) | Check |
@@ -122,16 +118,16 @@ and run 009's (release 1.0) `runs/009_release.rst`.
 
 ## Next
 
-Run 022's misses come from its tree and one net, not from the RTL mends.
-The next layout run needs a second hub cell beside `clock_hub` for the
-branches beyond eight, hub chains back at 500 um a stage (which brings a
-third repeater to every branch, about 0.15 ns, so the insertion needs
-another saving, such as even tree builder levels under each tap: the
-latest tap in run 022 got three where the others got two), and the loads
-of `fanout5377` split by side of the demodulator SRAMs. Then a clean
-`make signoff`, and `signoff run --release` if it meets every target that
-release 1.1 meets. No ECO script or metal patch of an earlier layout is
-left outside the flow: the ECO's rounds are stages of `make signoff`.
+A clean `make signoff` of the current commit: its tree step builds the
+hub cells by side, so the ECO's timing sessions see the tree that is
+routed, its ECO puts SRAM input diodes back outside their SRAM before each
+reroute, and the root lead's nets no longer share their cells' names. The
+gates' low phase and the sinks' high phase share about 8 ps of margin at
+slow; an `sg13g2_inv_4` ahead of an `sg13g2_inv_2` at the root read
+4.316 ns at the sinks and 4.308 ns at the gates on run 023's placed tree,
+against 4.322 and 4.303 ns for the pair that was built, and run 023's
+routed block lost 14 and 5 ps from those. Then `signoff run --release` if
+it meets every target that release 1.1 meets.
 
 ## Run 018, not released
 
@@ -246,9 +242,11 @@ The bench's time budget is not shown to be met: the requirements allow
 twelve runs totalling under 40 seconds. Commit 74dbb91 keeps stopped clocks
 and held samples from ticking and gives the lock, window and band-edge runs
 a sample every 140 cycles; the ten listed runs then took 40.4 and 41.1 s by
-the sign-off command's note (from 49.9 and 53.1 s), and 36.4 s with the
-checks of commit d16a50d, each on a machine loaded by a layout run, where
-the same binary varied by 30 to 50% from run to run. No run was timed on
+the sign-off command's note (from 49.9 and 53.1 s), and with the checks
+of commit d16a50d 36.4 s in a bench check, 35.4 s by Verilator's wall
+times in run 023's sign-off (which gave no run-time note) and 42 s by the
+note in a CI check on six cores, each on a machine loaded by a layout run,
+where the same binary varied by 30 to 50% from run to run. No run was timed on
 an idle machine. The detect run keeps its 200-cycle interval: at 150 cycles
 it failed with "beat 4 of a record was never offered", since its downlink
 reset comes 1 ns after the last beat and the store sender drops its
@@ -266,8 +264,8 @@ been run against the mutant. Mutant 105 (the slave's `core_request` raised
 one `pclk` cycle late) survived from the handshake mend of commit fbb8759
 until commit d16a50d, whose registers run checks the wait states of
 back-to-back core accesses. The sign-off's mutant check passes with 26 of
-30 and 17 of 20 in control logic (a `--only` run of the mutant group on
-commit d16a50d's bench).
+30 and 17 of 20 in control logic (run 023's sign-off, with commit
+d16a50d's bench).
 
 ## Layout of the repository
 
