@@ -505,7 +505,10 @@ it left the gates' low phase at 4.295 ns at slow on the placed tree, and an
 4.322 ns at the sinks (high) and 4.303 ns at the gates (low) at slow, 4.339
 and 4.303 ns at typical. From the placed tree to the switching simulation
 of the routed block the sinks lost 16 ps at slow in run 022 and 14 ps in
-run 023, and the gates none and 5 ps, so run 023's gates read 4.298 ns. The 56 gates of the netlist then
+run 023, and the gates none and 5 ps, so run 023's gates read 4.298 ns.
+The lead is therefore an ``sg13g2_inv_4`` followed by an ``sg13g2_inv_2``,
+which reads 4.316 ns at the sinks and 4.308 ns at the gates on run 023's
+placed tree. The 56 gates of the netlist then
 become about 1,950 clones. Every clone needs the gate's enable one cycle
 ahead of the clock edge, less the gating setup time of 0.36 ns and the
 clone's early clock of about 0.15 ns, so the enable is carried to each group
@@ -546,9 +549,10 @@ resized, and no buffer stands between a test mux and its gate.
 ============================== ===================================================================
 Level                          Build
 ============================== ===================================================================
-Root                           an ``sg13g2_inv_2`` and an ``sg13g2_inv_4`` ahead of an
-                               ``sg13g2_buf_16`` root beside the combining gate (a ``buf_8`` lead
-                               up to run 022, two ``buf_8`` up to run 018)
+Root                           an ``sg13g2_inv_4`` and an ``sg13g2_inv_2`` ahead of an
+                               ``sg13g2_buf_16`` root beside the combining gate (the other order
+                               in run 023, a ``buf_8`` lead up to run 022, two ``buf_8`` up to
+                               run 018)
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then up to 550 um a stage to one branch buffer for every four taps
                                of a region, with the same number of repeaters on every path from

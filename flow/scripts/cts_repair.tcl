@@ -137,7 +137,7 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
 # -----------------------------------------------------------------------------
 # Root lead
 # -----------------------------------------------------------------------------
-# An sg13g2_inv_2 and an sg13g2_inv_4 lead the root, chosen for the duty
+# An sg13g2_inv_4 and an sg13g2_inv_2 lead the root, chosen for the duty
 # cycle. The tree's sinks lose high phase from placement to the routed block
 # (16 ps at slow in run 022, 14 in run 023), the gates' low phase less
 # (none in run 022, 5 ps in run 023). On
@@ -153,7 +153,10 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
 #   inv_4, inv_2 (legalised)      4.316        4.308
 #
 # and inv_2, inv_4 read 4.339 and 4.303 ns at typical, 4.336 and 4.321 at
-# fast.
+# fast. Run 023 built inv_2, inv_4 and its routed block read 4.308 ns at
+# the sinks and 4.298 ns at the gates at slow; inv_4, inv_2 moves about
+# 5 ps of placed margin from the sinks to the gates, which lose less of it
+# in routing.
 # The pair goes in after the tree builder, whose inverter repair ahead of it
 # would clone the first inverter onto the held combining net.
 set block      [ord::get_db_block]
@@ -165,7 +168,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 $core_net setDoNotTouch 0
 $root_input disconnect
 set source $core_net
-foreach index {1 2} master {sg13g2_inv_2 sg13g2_inv_4} {
+foreach index {1 2} master {sg13g2_inv_4 sg13g2_inv_2} {
   set lead [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_root_lead_$index]
   $lead setLocation $x [expr {$y + 2 * $index * $row_height}]
   $lead setPlacementStatus PLACED
