@@ -41,6 +41,12 @@ if {[file extension $database] eq ".odb"} {
   link_design harebell_sbp
 }
 
+# The SPEF is read ahead of the SDC too, so that the port budgets' reference
+# register, which the SDC picks from the mean clock arrival, is picked with
+# the wires as sign-off picks it.
+if {$spef ne ""} {
+  read_spef [string map [list "{corner}" $corner_name] $spef]
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 

@@ -15,6 +15,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. The extraction is read first, so the
+# pick is made with the wires as sign-off makes it, and again after the SDC,
+# whose loads are timed wrongly until it is. Run 023's sessions read the SDC
+# first: they picked a register whose scan_clk arrival was 3.780 ns where
+# sign-off's pick had 3.443 ns, left the APB inputs' shift hold at +0.060 ns,
+# and sign-off read -0.142 ns.
+source flow/scripts/eco_parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
