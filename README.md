@@ -46,15 +46,16 @@ one target:
 - `signoff run`, slack: hold in `shift` from the APB inputs to the slave's
   request registers, 29 endpoints at slow (worst -0.142 ns, `apb_paddr[10]`
   to `u_apb.u_slave.request_address[8]`), 22 at typical and 24 at fast.
-  The ECO's `shift` sessions had left them at +0.060 ns; the ECO's last
-  reroute then moved four branch chains to the hub of their side after the
-  timing sessions. The path's input delay, which counts from the mean
-  `scan_clk` arrival, started at 3.780 ns in a timing session of the ECO's
-  database before its reroutes and at 3.443 ns in sign-off's report of the
-  final block, with the same cells on the path; the cause of that shift is
-  not traced further. The tree
-  step builds the hubs by side from commit 364ef2f, so the next run's
-  sessions time the final tree.
+  The ECO's `shift` sessions had left them at +0.060 ns. The path's input
+  delay counts from the register nearest the mean `scan_clk` arrival,
+  which the SDC picks when it is read. The ECO's sessions read the SDC
+  ahead of the extraction and picked `u_alloc.u_guard.count[105]`;
+  sign-off reads the extraction first and picks
+  `u_fft.u_butterfly.bank1_capture[10]`. On run 023's final block with
+  sign-off's slow extraction, a session that reads the SDC first reads the
+  path at -0.06 ns and one that reads the extraction first at -0.14 ns, as
+  sign-off does. From commit b70feaf the ECO's sessions and the own timing
+  sessions read the extraction ahead of the SDC as well as after it.
 
 Electrical and goals failed only on run 022's open-item rows, which no
 longer fail and are gone. The own checks met the `core_clk` insertion
@@ -118,16 +119,16 @@ and run 009's (release 1.0) `runs/009_release.rst`.
 
 ## Next
 
-A clean `make signoff` of the current commit: its tree step builds the
+Run 024 is a `make signoff` of commit b70feaf: its tree step builds the
 hub cells by side, so the ECO's timing sessions see the tree that is
-routed, its ECO puts SRAM input diodes back outside their SRAM before each
-reroute, and the root lead's nets no longer share their cells' names. The
-gates' low phase and the sinks' high phase share about 8 ps of margin at
-slow; an `sg13g2_inv_4` ahead of an `sg13g2_inv_2` at the root read
-4.316 ns at the sinks and 4.308 ns at the gates on run 023's placed tree,
-against 4.322 and 4.303 ns for the pair that was built, and run 023's
-routed block lost 14 and 5 ps from those. Then `signoff run --release` if
-it meets every target that release 1.1 meets.
+routed; its ECO sessions pick the port budgets' reference register with
+the extraction loaded, as sign-off does; its ECO puts SRAM input diodes
+back outside their SRAM before each reroute; and an `sg13g2_inv_4` ahead
+of an `sg13g2_inv_2` leads the root (4.316 ns at the sinks and 4.308 ns at
+the gates on run 023's placed tree, against 4.322 and 4.303 ns for the
+pair that run 023 built, whose routed block lost 14 and 5 ps from those).
+Then `signoff run --release` if it meets every target that release 1.1
+meets.
 
 ## Run 018, not released
 
