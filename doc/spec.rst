@@ -298,8 +298,8 @@ and every record. The gate of the old reference closes, ``core_clk`` stops
 low, and the gate of the new reference opens once the closed gate has been
 seen. ``core_mode_red`` then follows the open gate in the core domain, and
 ``mode_switch`` pulses for one ``core_clk`` cycle. A write of the mode
-already selected does nothing. The following table gives the effect of the
-switch on each unit.
+already requested does nothing (Harebell-SBP interface, section 4). The
+following table gives the effect of the switch on each unit.
 
 ==================== ==========================================================================================
 Unit                 Effect of the switch

@@ -111,8 +111,8 @@ to PRI is the same with the references exchanged.
 ``core_clock`` therefore pauses for 34.7 to 60.8 ns in a switch to RED and
 for 19.5 to 36.9 ns in a switch to PRI, the upper figures applying when a
 synchroniser misses its first edge. A ``MODE`` write that switches takes 175
-to 225 ns in simulation, APB setup and access cycles included. A request for
-the mode that is already selected changes nothing.
+to 225 ns in simulation, APB setup and access cycles included. A write of
+the mode already requested changes nothing.
 
 1.4 Scan, reset and the kept mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
