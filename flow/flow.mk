@@ -98,8 +98,12 @@ ECO_PARASITICS = build/signoff/base_parasitics
 # that session sees neither PRI nor the slow corner)
 ECO_MODES      = shift red pri
 # A second round reads the extraction of the rerouted block and gives the
-# buffers behind long wires a larger cell (flow/scripts/eco_upsize.tcl)
+# buffers behind long wires a larger cell (flow/scripts/eco_upsize.tcl). A
+# third round does the same on the extraction of the second's reroute, which
+# can route a net on a detour (run 024: net5496, 528 fF, 1.052 ns at its
+# load against 1.0 ns at sign-off).
 ECO_ROUTED_PARASITICS = build/signoff/eco_parasitics
+ECO_THIRD_PARASITICS  = build/signoff/eco_parasitics_third
 FLOW_ECO_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_upsize.tcl) \
                   $(wildcard constraints/*.sdc)
 ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_PARASITICS=$(abspath $(ECO_PARASITICS))/parasitics
@@ -131,6 +135,13 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash $(FLOW_WORK)/final.done
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_upsize.tcl RUN_LOG_NAME_STEM=6_eco_upsize \
 	  UPSIZE_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/slow_1p08V_125C.spef
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_upsize \
+	  ECO_INPUT=6_eco_upsize.odb
+	$(ECO_MAKE) do-6_report
+	-signoff run $(CONFIG) --only parasitics --out $(ECO_THIRD_PARASITICS)
+	test -s $(ECO_THIRD_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_upsize.tcl RUN_LOG_NAME_STEM=6_eco_upsize_third \
+	  UPSIZE_SPEF=$(abspath $(ECO_THIRD_PARASITICS))/parasitics/slow_1p08V_125C.spef
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_third \
 	  ECO_INPUT=6_eco_upsize.odb
 	$(ECO_MAKE) do-6_report
 	$(ECO_MAKE) do-gds

@@ -79,7 +79,11 @@ dict for {name slew} $isolated {
 # made fanout5377 a buf_16, and its net, about 600 um round
 # u_demod.u_state0_ram and u_demod.u_message_ram, still signed off two loads
 # at 1.032 and 1.002 ns against 1.0 ns. A buffer whose loads do not split
-# is only upsized.
+# is only upsized. A buffer with a single load gets a buf_8 repeater halfway
+# to it, which takes the load: in run 024 load_slew5496, made a buf_16 by
+# the second round, still signed off its one load at 1.052 ns against
+# 1.0 ns, at the end of a 528 fF route that ran about 1 mm west of the
+# direct path.
 proc load_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -89,6 +93,7 @@ proc load_point {iterm} {
 }
 set block [ord::get_db_block]
 set half_index 0
+set repeat_index 0
 dict for {name slew} $halved {
   set inst [$block findInst $name]
   set output {}
@@ -103,6 +108,24 @@ dict for {name slew} $halved {
   }
   if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
     replace_cell [get_cells $name] sg13g2_buf_16
+  }
+  if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+    lassign [$inst getLocation] bx by
+    lassign [load_point [lindex $loads 0]] lx ly
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_repeat_$repeat_index]
+    $repeater setLocation [expr {($bx + $lx) / 2}] [expr {($by + $ly) / 2}]
+    $repeater setPlacementStatus PLACED
+    set repeat_net [odb::dbNet_create $block eco_repeat_${repeat_index}_net]
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [$output getNet] }
+      if {[$iterm isOutputSignal]} { $iterm connect $repeat_net }
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $repeat_net
+    puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, its one load behind eco_repeat_$repeat_index halfway"
+    incr repeat_index
+    continue
   }
   if {[llength $loads] < 2 || [llength [[$output getNet] getBTerms]] > 0} {
     puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, [llength $loads] load"
