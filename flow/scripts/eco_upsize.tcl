@@ -27,6 +27,7 @@ set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg1
 set drivers {}
 set isolated {}
 set halved {}
+set halved_limit {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} continue
   set pin [get_pins -quiet $name]
@@ -38,6 +39,7 @@ foreach line [split $report "\n"] {
   if {$slew > 0.9 * $limit && $master in {sg13g2_buf_8 sg13g2_buf_16}} {
     if {![dict exists $halved [get_full_name $cell]] || [dict get $halved [get_full_name $cell]] < $slew} {
       dict set halved [get_full_name $cell] $slew
+      dict set halved_limit [get_full_name $cell] $limit
     }
     continue
   }
@@ -79,11 +81,17 @@ dict for {name slew} $isolated {
 # made fanout5377 a buf_16, and its net, about 600 um round
 # u_demod.u_state0_ram and u_demod.u_message_ram, still signed off two loads
 # at 1.032 and 1.002 ns against 1.0 ns. A buffer whose loads do not split
-# is only upsized. A buffer with a single load gets a buf_8 repeater halfway
-# to it, which takes the load: in run 024 load_slew5496, made a buf_16 by
-# the second round, still signed off its one load at 1.052 ns against
-# 1.0 ns, at the end of a 528 fF route that ran about 1 mm west of the
-# direct path.
+# is only upsized. A buffer with a single load over the limit gets a buf_8
+# repeater on its route, which takes the load: in run 024 load_slew5496,
+# made a buf_16 by the second round, still signed off its one load at
+# 1.052 ns against 1.0 ns, at the end of a 528 fF route from north of the
+# demodulator SRAMs round their west end to south of them, out to x 256 um.
+# The repeater goes to the route's point farthest from both pins, which
+# on a detour is near its middle and on a direct route is its middle. A
+# repeater halfway between the pins (1172, 435 um) left the first half as
+# long as before; one halfway to a load at 0.923 ns stood in the channel
+# between two demodulator SRAMs, and its net shorted their Metal5 straps in
+# seven places that the router could not clear.
 proc load_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -109,11 +117,28 @@ dict for {name slew} $halved {
   if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
     replace_cell [get_cells $name] sg13g2_buf_16
   }
-  if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+  if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0 \
+        && $slew > [dict get $halved_limit $name]} {
     lassign [$inst getLocation] bx by
     lassign [load_point [lindex $loads 0]] lx ly
+    set place [list [expr {($bx + $lx) / 2}] [expr {($by + $ly) / 2}]]
+    set wire [[$output getNet] getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set farthest -1
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] px py
+        set reach [expr {min(abs($px - $bx) + abs($py - $by), abs($px - $lx) + abs($py - $ly))}]
+        if {$reach > $farthest} {
+          set farthest $reach
+          set place [list $px $py]
+        }
+      }
+    }
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_repeat_$repeat_index]
-    $repeater setLocation [expr {($bx + $lx) / 2}] [expr {($by + $ly) / 2}]
+    $repeater setLocation {*}$place
     $repeater setPlacementStatus PLACED
     set repeat_net [odb::dbNet_create $block eco_repeat_${repeat_index}_net]
     foreach iterm [$repeater getITerms] {
@@ -123,7 +148,7 @@ dict for {name slew} $halved {
     set load [lindex $loads 0]
     $load disconnect
     $load connect $repeat_net
-    puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, its one load behind eco_repeat_$repeat_index halfway"
+    puts "ECO: $name ([format %.3f $slew] ns at a load) made a buf_16, its one load behind eco_repeat_$repeat_index at [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] um"
     incr repeat_index
     continue
   }
