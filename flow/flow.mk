@@ -98,12 +98,14 @@ ECO_PARASITICS = build/signoff/base_parasitics
 # that session sees neither PRI nor the slow corner)
 ECO_MODES      = shift red pri
 # A second round reads the extraction of the rerouted block and gives the
-# buffers behind long wires a larger cell (flow/scripts/eco_upsize.tcl). A
-# third round does the same on the extraction of the second's reroute, which
-# can route a net on a detour (run 024: net5496, 528 fF, 1.052 ns at its
-# load against 1.0 ns at sign-off).
+# buffers behind long wires a larger cell (flow/scripts/eco_upsize.tcl).
+# Each reroute routes every net again, and can route a long net on a detour
+# (run 024: net5496, 528 fF, 1.052 ns at its load against 1.0 ns after the
+# second round; _59350_/A2 at 1.041 ns after the third), so up to two more
+# rounds follow, each only while its extraction shows a pin over the limit.
 ECO_ROUTED_PARASITICS = build/signoff/eco_parasitics
-ECO_THIRD_PARASITICS  = build/signoff/eco_parasitics_third
+ECO_LATER_PARASITICS  = build/signoff/eco_parasitics
+ECO_LATER_ROUNDS      = third fourth
 FLOW_ECO_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_upsize.tcl) \
                   $(wildcard constraints/*.sdc)
 ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_PARASITICS=$(abspath $(ECO_PARASITICS))/parasitics
@@ -137,13 +139,16 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash $(FLOW_WORK)/final.done
 	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_upsize \
 	  ECO_INPUT=6_eco_upsize.odb
 	$(ECO_MAKE) do-6_report
-	-signoff run $(CONFIG) --only parasitics --out $(ECO_THIRD_PARASITICS)
-	test -s $(ECO_THIRD_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_upsize.tcl RUN_LOG_NAME_STEM=6_eco_upsize_third \
-	  UPSIZE_SPEF=$(abspath $(ECO_THIRD_PARASITICS))/parasitics/slow_1p08V_125C.spef
-	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_third \
-	  ECO_INPUT=6_eco_upsize.odb
-	$(ECO_MAKE) do-6_report
+	for round in $(ECO_LATER_ROUNDS); do \
+	  signoff run $(CONFIG) --only parasitics --out $(ECO_LATER_PARASITICS)_$$round; \
+	  test -s $(ECO_LATER_PARASITICS)_$$round/parasitics/slow_1p08V_125C.spef || exit 1; \
+	  $(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_upsize.tcl RUN_LOG_NAME_STEM=6_eco_upsize_$$round \
+	    UPSIZE_SPEF=$(abspath $(ECO_LATER_PARASITICS))_$$round/parasitics/slow_1p08V_125C.spef || exit 1; \
+	  test "$$(cat $(FINAL_RESULTS)/6_eco_upsize_over.txt)" != 0 || break; \
+	  $(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
+	    ECO_INPUT=6_eco_upsize.odb || exit 1; \
+	  $(ECO_MAKE) do-6_report || exit 1; \
+	done
 	$(ECO_MAKE) do-gds
 	touch $@
 

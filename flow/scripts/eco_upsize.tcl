@@ -28,9 +28,13 @@ set drivers {}
 set isolated {}
 set halved {}
 set halved_limit {}
+set over 0
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} continue
   set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && ![sta::is_clock $pin] && $slew > $limit} {
+    incr over
+  }
   if {[llength $pin] != 1 || [sta::is_clock $pin] || $slew <= 0.8 * $limit} continue
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} continue
@@ -56,6 +60,11 @@ foreach line [split $report "\n"] {
 if {$drivers eq "" && ![regexp {VIOLATED|MET} $report]} {
   error "ECO: no slew check parsed"
 }
+# The flow reroutes after this round only where a pin is over the limit
+puts "ECO: $over pins over the slew limit"
+set count_file [open $::env(RESULTS_DIR)/6_eco_upsize_over.txt w]
+puts $count_file $over
+close $count_file
 dict for {name master} $drivers {
   puts "ECO: long-wire driver $name to $master"
   replace_cell [get_cells $name] $master
