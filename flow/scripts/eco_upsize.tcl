@@ -109,8 +109,11 @@ proc load_point {iterm} {
   return [list $x $y]
 }
 set block [ord::get_db_block]
+# A later round starts its numbers after the cells of the earlier rounds
 set half_index 0
+while {[$block findInst eco_half_$half_index] ne "NULL"} { incr half_index }
 set repeat_index 0
+while {[$block findInst eco_repeat_$repeat_index] ne "NULL"} { incr repeat_index }
 dict for {name slew} $halved {
   set inst [$block findInst $name]
   set output {}
