@@ -350,9 +350,10 @@ that falls just before a ``pclk`` edge in a core access can leave the
 register request raised, so that every later core access ends with
 ``apb_pslverr`` until ``presetn``, and a reset of one side during an
 access can let the other side take a cleared or half-cleared word. The
-clock gates' enable checks were not timed in its sign-off. Runs 022 and
-023 build the mended RTL and are not releases. Run 023 meets the
-insertion delay (2.499 ns from ``clk_pri``, 2.534 ns from ``clk_red``), its
-hub and transition limits and the die, and misses hold in shift at the APB
-request registers (-0.142 ns at slow) and, by up to 2 ps, the clock gates'
-low phase in the switching simulation; its run record gives the figures.
+clock gates' enable checks were not timed in its sign-off. Runs 022, 023
+and 024 build the mended RTL and are not releases. Run 024 is signed off by
+the sign-off command, meets the insertion delay (2.492 ns from ``clk_pri``,
+2.524 ns from ``clk_red``), and misses the 4.3 ns phase floor in the
+switching simulation only at the clock gates' low phase at slow (4.298 ns,
+where release 1.1 misses it at a gated register's high phase, 4.290 ns);
+its run record gives the figures.

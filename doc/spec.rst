@@ -695,12 +695,13 @@ load at 1.049 ns). An ``sg13g2_buf_8`` or ``sg13g2_buf_16`` whose load passes
 90% becomes a ``buf_16`` and shares its loads with a second ``buf_16`` beside
 it on the same input, which takes the loads on the far side (split in two by
 place), because a larger cell barely shortens such a wire (run 022 signed off
-two loads of a ``buf_16`` round the demodulator SRAMs at 1.032 ns). A third
-round does the same on the extraction of the second round's reroute. There
-a buffer whose single load is still over the limit gets an ``sg13g2_buf_8``
-repeater at the point of its route farthest from both pins, near the middle
-of a detour (run 024: a route from north of the demodulator SRAMs round
-their west end to a load south of them, 528 fF, 1.052 ns at the load).
+two loads of a ``buf_16`` round the demodulator SRAMs at 1.032 ns). A buffer
+whose single load is over the limit gets an ``sg13g2_buf_8`` repeater at the
+point of its route farthest from both pins, near the middle of a detour
+(run 024: a route from north of the demodulator SRAMs round their west end
+to a load south of them, 528 fF, 1.052 ns at the load). Each reroute routes
+every net again, so up to two more rounds follow the second, each only
+while its extraction reads a pin over the limit.
 ``tools/check_clock_slew.tcl`` reads every pin of the clock network against
 the clock-path limit at every corner and mode.
 

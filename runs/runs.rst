@@ -38,6 +38,7 @@ Run    Commit / settings      Stage reached    WNS      TNS      Hold     Overfl
 021    fbb8759, 08e222c       sign-off, stop   +0.648   0.000    +0.001   0         --     --
 022    ade5240, 2a56c6d       GDS, sign-off    +0.677   0.000    +0.059   0         0      817,720
 023    fd644b2, 78d704b       GDS, sign-off    +0.440   0.000    -0.142   0         0      820,290
+024    b70feaf, 69be8c1       GDS, sign-off    +0.444   0.000    +0.051   0         0      818,153
 =====  =====================  ===============  =======  =======  =======  ========  =====  ========
 
 Run 011's sign-off was still running when its session ended (marked \*):
@@ -102,3 +103,14 @@ longer fail, and its own checks passed the insertion (2.499 ns) and the
 clock-pin slew; the gates' low phase in the switching simulation missed
 by up to 2 ps (``runs/023_frozen_die_hub_sides.rst``). Its TNS column is
 setup's.
+
+Run 024 is ``make signoff`` of commit b70feaf from the tree step, whose ECO
+sessions pick the port budgets' reference register with the extraction
+loaded, as sign-off does, and whose root lead is an ``inv_4`` ahead of an
+``inv_2``. Its first sign-off start read one far load over the transition
+limit behind a single-load ``buf_16`` routed round the demodulator SRAMs;
+a third ECO round (commit 3b16318) mended it and left another at
+1.041 ns, and a fourth (commit 69be8c1, in a second clone) mended that.
+Its sign-off command said SIGNOFF PASS, and its own scripts passed but
+for the clock gates' low phase at slow in the switching simulation
+(4.298 ns) (``runs/024_reference_pick_eco_rounds.rst``).

@@ -9,17 +9,18 @@ message to the downlink formatter. It is one flat block, `harebell_sbp`, in
 IHP SG13G2 with nine kit SRAMs, clocked at 115.2 MHz in PRI mode and
 76.8 MHz in RED mode, with a scan shift mode on the same layout.
 
-![Routed layout, run 023](doc/layout.png)
+![Routed layout, run 024](doc/layout.png)
 
-The picture is the routed block of run 023 after its ECO, made by
+The picture is the routed block of run 024 after its ECO, made by
 `flow/scripts/picture.tcl` with the settings of `make final-picture`.
 
 ## Status
 
 **Release 1.1 (run 013, commit 095aa81) stays the hand-off.** The RTL after
 it mends three faults that release 1.1 carries, and the constraints now
-time the clock gates' enable checks; runs 022 and 023 built that RTL with
-`make signoff` and are not signed off (below). The mends are:
+time the clock gates' enable checks; runs 022, 023 and 024 built that RTL
+with `make signoff`, and run 024 is signed off (below) but not released.
+The mends are:
 
 - the record's mean frequency is the circular mean of the NCO word, so a
   carrier on bin -256 reads 0x7ffea where it read 0x0ba19 (bench run
@@ -35,39 +36,51 @@ time the clock gates' enable checks; runs 022 and 023 built that RTL with
   fast (run 021's sign-off tables: setup +7.406 and +11.657 ns, hold
   +0.283 and +0.272 ns at fast).
 
-Run 023 (`make signoff` of commit fd644b2 from the floorplan on, with the
-die frozen at 1,711.20 x 1,372.14 um, a second hub cell for the branches
-beyond eight, an inverter pair ahead of the clock root, and the ECO's
-reroute script of commit 78d704b) is not signed off. Its sign-off command
-passed 25 checks, DRC (3 of 3 decks, no waiver), LVS (16 of 16), crossings,
-clocks, gate-level simulation, mutants and the goals among them, and failed
-one target:
+Run 024 (`make signoff` of commit b70feaf from the tree step on, with
+later ECO rounds of commits 3b16318 and 69be8c1, `runs/024_reference_pick_eco_rounds.rst`)
+is signed off: its sign-off command said
 
-- `signoff run`, slack: hold in `shift` from the APB inputs to the slave's
-  request registers, 29 endpoints at slow (worst -0.142 ns, `apb_paddr[10]`
-  to `u_apb.u_slave.request_address[8]`), 22 at typical and 24 at fast.
-  The ECO's `shift` sessions had left them at +0.060 ns. The path's input
-  delay counts from the register nearest the mean `scan_clk` arrival,
-  which the SDC picks when it is read. The ECO's sessions read the SDC
-  ahead of the extraction and picked `u_alloc.u_guard.count[105]`;
-  sign-off reads the extraction first and picks
-  `u_fft.u_butterfly.bank1_capture[10]`. On run 023's final block with
-  sign-off's slow extraction, a session that reads the SDC first reads the
-  path at -0.06 ns and one that reads the extraction first at -0.14 ns, as
-  sign-off does. From commit b70feaf the ECO's sessions and the own timing
-  sessions read the extraction ahead of the SDC as well as after it.
+    SIGNOFF PASS harebell_sbp: 28 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults, record
 
-Electrical and goals failed only on run 022's open-item rows, which no
-longer fail and are gone. The own checks met the `core_clk` insertion
-(**2.499 ns** PRI, **2.534 ns** RED on the sign-off extraction), the skew
-(0.441 ns) and the clock-pin slew (0.289 ns at slow). The switching
-simulation missed again at the clock gates' low phase, 4.298 ns at slow
-and 4.300 ns at typical against 4.3 ns (sinks 4.308 ns at slow; fast
-passes), with every record of the 200 switches checked. These stand in
-`signoff/pending`, and the run's record is
-`runs/023_frozen_die_hub_sides.rst`. Run 022 (`runs/022_issue22_tree.rst`)
-missed on the hub's fanout, one net round the demodulator SRAMs, the die
-area, the insertion (2.712 ns) and the clock-pin slew, which run 023 mends.
+and its own scripts passed but for one figure of the switching simulation
+(below). It mends the miss of run 023's sign-off command and one that
+its own first sign-off start read:
+
+- hold in `shift` from the APB inputs to the slave's request registers
+  (run 023: -0.142 ns at slow). The path's input delay counts from the
+  register nearest the mean `scan_clk` arrival, which the SDC picks when
+  it is read. Run 023's ECO sessions read the SDC ahead of the extraction
+  and picked `u_alloc.u_guard.count[105]`, where sign-off, which reads the
+  extraction first, picks `u_fft.u_butterfly.bank1_capture[10]`: on run
+  023's final block with sign-off's slow extraction, a session that reads
+  the SDC first reads the path at -0.06 ns, one that reads the extraction
+  first at -0.14 ns. From commit b70feaf the ECO's sessions and the own
+  timing sessions read the extraction before and after the SDC; run 024's
+  `shift` session read -0.150 ns, put delay cells at the ports and ended at
+  +0.061 ns, and sign-off passed every hold item;
+- a far load over the 1.0 ns transition limit behind a single-load
+  `buf_16` whose route the ECO's full reroute took round the demodulator
+  SRAMs (1.052 ns after the second round, 1.041 ns at another such load
+  after a third). From commits 3b16318 and 69be8c1 the ECO runs up to two
+  more rounds of extraction, upsizing and reroute while a pin is over the
+  limit, and a single load over the limit gets a `buf_8` repeater at its
+  route's point farthest from both pins. Run 024's fourth round left
+  electrical at 28 of 28.
+
+Its own checks met the `core_clk` insertion (**2.492 ns** PRI, **2.524 ns**
+RED on the sign-off extraction), the skew (0.508 ns) and the clock-pin slew
+(0.240 ns at slow). The switching simulation (200 switches, `clk_pri` at
+49.9/50.1%) checked 128 of 128 records at every corner and missed at one
+figure: the clock gates' shortest low phase at slow, **4.298 ns** against
+4.3 ns (typical 4.303 ns, fast 4.313 ns; the sinks' high phase 4.307,
+4.321 and 4.323 ns). An `sg13g2_inv_4` ahead of an `sg13g2_inv_2` leads the
+root in place of run 023's reverse order, which took the placed tree's
+figures at slow from 4.322 and 4.303 ns to 4.319 and 4.309 ns but left
+the routed block's within 2 ps of run 023's. The two figures share about
+5 ps above 4.3 ns at slow (`signoff/pending`). Runs 022 and 023
+(`runs/022_issue22_tree.rst`, `runs/023_frozen_die_hub_sides.rst`) are
+the two before it.
 
 **RTL freeze.** The RTL is frozen at commit 5ede547. The synthesis of the
 frozen RTL has 32,699 logic cells and nine SRAMs, without the synthesis
@@ -80,55 +93,52 @@ failing test: commits b34f611 (mean frequency) and fbb8759 (register
 handshake) each came with tests that fail on the RTL before them.
 
 The table compares the targets of the Harebell-SBP requirements with the
-figures of run 018 (commit e1f3910, `runs/018_release.rst`), the last run
-whose sign-off command said SIGNOFF PASS, and names the check behind each.
-Run 023's figures, and the targets above that it misses, are in its run
-record.
+figures of run 024 (commits b70feaf and 69be8c1,
+`runs/024_reference_pick_eco_rounds.rst`), the last run whose sign-off
+command said SIGNOFF PASS, and names the check behind each.
 
-| Target | Limit | Measured (run 018) | Check |
+| Target | Limit | Measured (run 024) | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.519 ns | `signoff run`, slack |
-| Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met | `signoff run`, slack |
-| Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.059 ns | `signoff run`, slack |
-| `core_clk` insertion from either reference | <= 2.7 ns | **2.701 ns PRI, 2.703 ns RED** (flow's extraction 2.610, 2.612 ns; release 1.1: 2.599, 2.608 ns) | `make clock-tree` |
-| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.578 ns (flow's extraction 0.552 ns; release 1.1: 0.397 ns) | `make clock-tree` |
-| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.056 ns, 0.059 ns | `make clock-tree` |
-| Transition at slow, every mode | 1.0 ns on pins, 0.30 ns on clock paths | met; clock pins 0.267 ns at slow, 0.206 typical, 0.173 fast | `signoff run`, electrical; `make clock-slew` |
+| Setup, slow corner, 5% OCV, PRI 8.68 ns | slack >= 0 | met, worst +0.444 ns | `signoff run`, slack |
+| Setup, slow corner, RED 13.02 ns and shift 40 ns | slack >= 0 | met, +3.602 and +16.020 ns | `signoff run`, slack |
+| Hold at slow, typical and fast, all modes | slack >= 0 | met, worst +0.051 ns | `signoff run`, slack |
+| `core_clk` insertion from either reference | <= 2.7 ns | 2.492 ns PRI, 2.524 ns RED (release 1.1: 2.599, 2.608 ns on the flow's extraction) | `make clock-tree` |
+| `core_clk` skew, PRI and RED | <= 0.6 ns | 0.508 ns (release 1.1: 0.397 ns) | `make clock-tree` |
+| `pclk`, `dl_clk` skew | <= 0.5 ns | 0.061 ns, 0.093 ns | `make clock-tree` |
+| Transition at slow, every mode | 1.0 ns on pins, 0.30 ns on clock paths | met; clock pins 0.240 ns at slow, 0.204 typical, 0.179 fast | `signoff run`, electrical; `make clock-slew` |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, 28 of 28 items | `signoff run`, electrical |
 | Clocked and constrained registers | every register | met | `signoff run`, structure, crossings, constrained |
-| Hold false paths inside `shift` | end at scan D pins with SCE at 1 | met, 602 endpoints | `make shift-exceptions` |
-| Static IR drop per rail | <= 2.5% | met | `signoff run`, ir |
-| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.325 ns or more; sinks high **4.287 ns** slow, 4.317 typical, 4.322 fast; low 4.346, 4.322, 4.325; clock gates low 4.324, 4.308, 4.314 | `make switching` |
+| Hold false paths inside `shift` | end at scan D pins with SCE at 1 | met, 23 and 602 endpoints | `make shift-exceptions` |
+| Static IR drop per rail | <= 2.5% | met, 0.04% | `signoff run`, ir |
+| Shortest `core_clk` phase over 200 switches, `clk_pri` at 49.9/50.1% | >= 4.3 ns | mux output 4.322 ns or more; sinks high 4.307 ns slow, 4.321 typical, 4.323 fast; low 4.317, 4.313, 4.321; clock gates low **4.298**, 4.303, 4.313 | `make switching` |
 | Records across the 200 switches | none lost or corrupted | 128 of 128 checked at every corner, none lost, corrupted or repeated | `make switching` |
 | Clock mux fall-minus-rise | <= 15 ps | 6.3 ps slow, 6.2 ps typical, 2.0 ps fast (run 009, same mux) | `tools/clock_balance.py` |
 | Sweep of all channels | <= 400 cycles | 132 cycles | bench `+test=workload` |
 | Channels | 32 to 64 | 32 | bench `+test=workload` |
-| Planned size | about 31,000 cells | 32,699 logic cells | `signoff run`, size |
-| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 67.1% in the layout | `make utilisation` |
-| Coverage over all runs | 90% of lines and branches | pass | `signoff run`, coverage |
+| Planned size | about 31,000 cells | 32,874 logic cells by sign-off's count | `signoff run`, size |
+| Utilisation over the core less the keep-out | 53% at start | 53.0% synthesised, 67.4% in the layout | `make utilisation` |
+| Coverage over all runs | 90% of lines and branches | 98.4% of lines, 97.2% of branches | `signoff run`, coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff run`, mutants |
-| Scan shift through every chain | 8 chains | 8 of 8 shift (5,369 flops) | `make scan-shift` |
+| Scan shift through every chain | 8 chains | 8 of 8 shift (5,370 flops) | `make scan-shift` |
 | DRC and LVS, no waiver | clean | clean, no waiver (DRC 3 of 3 decks, LVS 16 of 16) | `signoff run`, drc, lvs |
 
 The clock figures are read at the slow corner with the 5% late derate on
 the routed block with the sign-off extraction (`make clock-tree` and
 `make clock-slew` with `SPEF` set to the views' SPEF, as `make signoff`
-does from commit 80adbd7). Run records are in `runs/`; run 018's is
+does from commit 80adbd7). Run records are in `runs/`; run 024's is
+`runs/024_reference_pick_eco_rounds.rst`, run 018's
 `runs/018_release.rst`, run 013's (release 1.1) `runs/013_signoff.rst`,
 and run 009's (release 1.0) `runs/009_release.rst`.
 
 ## Next
 
-Run 024 is a `make signoff` of commit b70feaf: its tree step builds the
-hub cells by side, so the ECO's timing sessions see the tree that is
-routed; its ECO sessions pick the port budgets' reference register with
-the extraction loaded, as sign-off does; its ECO puts SRAM input diodes
-back outside their SRAM before each reroute; and an `sg13g2_inv_4` ahead
-of an `sg13g2_inv_2` leads the root (4.316 ns at the sinks and 4.308 ns at
-the gates on run 023's placed tree, against 4.322 and 4.303 ns for the
-pair that run 023 built, whose routed block lost 14 and 5 ps from those).
-Then `signoff run --release` if it meets every target that release 1.1
-meets.
+Run 024 meets every target that release 1.1 meets; both miss the 4.3 ns
+phase floor of the switching simulation, release 1.1 at a gated
+register's high phase (4.290 ns at slow), run 024 at the clock gates' low
+phase (4.298 ns at slow). A release from run 024's database needs
+`signoff run --release`, which was not run for it. The gates' low phase and the sinks' high phase share
+about 5 ps of margin at slow; widening it needs a change to the gate
+clones' load or cells, not to the cells ahead of the root.
 
 ## Run 018, not released
 
@@ -142,7 +152,8 @@ views. `signoff run --release` on the same database (in the build clone,
     SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
 
-with the record check 19 of 19 against run 018's `runs/signoff.csv`.
+with the record check 19 of 19 against run 018's figures, which
+`runs/signoff.csv` held until run 024's sign-off wrote its own.
 
 It is signed off by the sign-off command, and two requirements are not met:
 the shortest `core_clk` high phase at a sink is 4.287 ns at slow against
@@ -230,8 +241,8 @@ behind it can be run alone.
 ## Open items
 
 The open items stand in `signoff/pending`: the sign-off items, the own
-scripts' misses under keys without a colon (the slow sink phase and the
-insertion on the sign-off extraction), and the testbench's open cases. The locked limits give no
+scripts' misses under keys without a colon (the clock gates' low phase
+in the switching simulation at slow), and the testbench's open cases. The locked limits give no
 port budget for `scan_in`, `scan_out` and `irq`, or for any port in shift,
 so `signoff/harebell_sbp.toml` adds the budgets that the specification
 chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
@@ -239,16 +250,16 @@ chooses (30% of the chain clock's period for scan, 11 ns of `pclk` for
 failure (a noise-free burst whose loop rests 7.8 Hz off can lose frame
 sync).
 
-The bench's time budget is not shown to be met: the requirements allow
-twelve runs totalling under 40 seconds. Commit 74dbb91 keeps stopped clocks
-and held samples from ticking and gives the lock, window and band-edge runs
-a sample every 140 cycles; the ten listed runs then took 40.4 and 41.1 s by
-the sign-off command's note (from 49.9 and 53.1 s), and with the checks
-of commit d16a50d 36.4 s in a bench check, 35.4 s by Verilator's wall
-times in run 023's sign-off (which gave no run-time note) and 42 s by the
-note in a CI check on six cores, each on a machine loaded by a layout run,
-where the same binary varied by 30 to 50% from run to run. No run was timed on
-an idle machine. The detect run keeps its 200-cycle interval: at 150 cycles
+The requirements allow twelve bench runs totalling under 40 seconds. Commit
+74dbb91 keeps stopped clocks and held samples from ticking and gives the
+lock, window and band-edge runs a sample every 140 cycles. By the sum of
+Verilator's wall times, the ten listed runs took 27.6 s in run 024's
+sign-off, 22.5 s and 30.7 s in its two stopped sign-off starts, 36.3 s in a
+`signoff run --only bench` beside its ECO, and 39.5 s in a CI check of
+commit 0a05138 on six cores beside it, each on a machine loaded by the
+layout run; a CI check of commit 78d704b read 42 s by the sign-off
+command's note, on a machine loaded the same way. No run was timed on an
+idle machine. The detect run keeps its 200-cycle interval: at 150 cycles
 it failed with "beat 4 of a record was never offered", since its downlink
 reset comes 1 ns after the last beat and the store sender drops its
 confirmation request in that reset, so whether the core sees the
@@ -265,7 +276,7 @@ been run against the mutant. Mutant 105 (the slave's `core_request` raised
 one `pclk` cycle late) survived from the handshake mend of commit fbb8759
 until commit d16a50d, whose registers run checks the wait states of
 back-to-back core accesses. The sign-off's mutant check passes with 26 of
-30 and 17 of 20 in control logic (run 023's sign-off, with commit
+30 and 17 of 20 in control logic (run 024's sign-off, with commit
 d16a50d's bench).
 
 ## Layout of the repository
