@@ -138,7 +138,11 @@ register's high phase (4.290 ns at slow), run 024 at the clock gates' low
 phase (4.298 ns at slow). A release from run 024's database needs
 `signoff run --release`, which was not run for it. The gates' low phase and the sinks' high phase share
 about 5 ps of margin at slow; widening it needs a change to the gate
-clones' load or cells, not to the cells ahead of the root.
+clones' load or cells, not to the cells ahead of the root. No clean
+`make signoff` of the current commit has been run: run 024 took its third
+and fourth ECO rounds from commits 3b16318 and 69be8c1 on its routed
+database, and a clean run applies the repeater rule in the second round
+already.
 
 ## Run 018, not released
 
