@@ -214,3 +214,15 @@ In run 024 the second round ran the upsizing script of commit b70feaf,
 which puts in no repeater; in a clean ``make signoff`` of commit 69be8c1
 the second round has the repeater rule too, so the rounds that such a run
 needs may differ from run 024's.
+
+Release bars
+============
+
+``signoff run --release`` on the same database (in the fourth round's
+clone, ``-j 8``, its own ``--out``, after ``make signoff``, 18:25 to 19:01)
+said::
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check 19 of 19 against run 024's ``runs/signoff.csv`` and
+DRC 3 of 3 decks. No release was declared from it.

@@ -135,8 +135,15 @@ and run 009's (release 1.0) `runs/009_release.rst`.
 Run 024 meets every target that release 1.1 meets; both miss the 4.3 ns
 phase floor of the switching simulation, release 1.1 at a gated
 register's high phase (4.290 ns at slow), run 024 at the clock gates' low
-phase (4.298 ns at slow). A release from run 024's database needs
-`signoff run --release`, which was not run for it. The gates' low phase and the sinks' high phase share
+phase (4.298 ns at slow). `signoff run --release` on run 024's database
+(in its build clone, `-j 8`, its own `--out`, after `make signoff`, 18:25
+to 19:01) said
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+so a release 1.2 can be declared from it with the integration notes at its
+figures. The gates' low phase and the sinks' high phase share
 about 5 ps of margin at slow; widening it needs a change to the gate
 clones' load or cells, not to the cells ahead of the root. No clean
 `make signoff` of the current commit has been run: run 024 took its third
