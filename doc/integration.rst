@@ -8,6 +8,12 @@ to 1,711.20 um, y 1,028.16 to 1,372.14 um from the block's origin). It runs
 on one of two references, switched over APB without a reset, and is tested
 by eight scan chains. The outline was fixed at RTL freeze.
 
+These notes describe release 1.2, the routed block of run 024. The block is
+not signed off, because its switching simulation misses the 4.3 ns phase
+floor at the clock gates by 2 ps at the slow corner (section 2), although
+the sign-off command passes it. Release 1.2 replaces release 1.1, and run
+024's record in the block's repository, Release 1.2, lists the changes.
+
 =================
 1 Hand-off Views
 =================
@@ -55,12 +61,11 @@ The port constraints give every budget of section 4 against the port
 clock, moved from the mean clock arrival at the block's registers by that
 arrival at the slow corner. They hold no clock crossing, since no path
 inside the block is left in the model. The netlist constraints are those
-of sign-off and name registers inside the block. From commit f755ea1 on
-they hold the block's transition limits, 1.0 ns on every pin and 0.30 ns
-on clock paths, which bind at the slow corner (Harebell-SBP specification,
-Transition limits), so the chip's drivers of the block's inputs and clock
-ports must meet them at the pins. The views of release 1.1 were built
-before these limits.
+of sign-off and name registers inside the block. They hold the block's
+transition limits, 1.0 ns on every pin and 0.30 ns on clock paths, which
+bind at the slow corner (Harebell-SBP specification, Transition limits), so
+the chip's drivers of the block's inputs and clock ports must meet them at
+the pins.
 
 ================
 2 Clocks
@@ -93,48 +98,60 @@ Clock tree, to the worst sink              19 ps
 ========================================== ==========
 
 ``clk_red`` at 34% gives 4.427 ns phases and leaves 127 ps for the mux and
-the tree. The switching simulation drives both references at these worst
-duties.
+the tree.
+
+The switching simulation of release 1.2 (200 commanded switches, ``clk_pri``
+at 49.9% and 50.1% duty in turn, ``clk_red`` at 34% and 66%, on the
+sign-off extraction of each corner) read the shortest ``core_clk`` phases
+given in the following table. The clock gates' low phase at the slow corner
+is 2 ps under the floor. By these figures a ``clk_pri`` within about 0.08%
+of 50% duty would keep 4.3 ns at slow, which was not simulated. Every record of the simulation (128 at each
+corner) reached the downlink intact.
+
+========= ============ ============ ============ ============ ============
+Corner    Mux output   Sinks high   Sinks low    Gates low    Gates high
+========= ============ ============ ============ ============ ============
+slow      4.322 ns     4.307 ns     4.317 ns     **4.298 ns** 4.338 ns
+typical   4.324 ns     4.321 ns     4.313 ns     4.303 ns     4.341 ns
+fast      4.328 ns     4.323 ns     4.321 ns     4.313 ns     4.337 ns
+========= ============ ============ ============ ============ ============
 
 Both references must be running from a ``MODE`` write that changes the
 request until the switch is done, since the mux waits for the old gate to
 close before it opens the new one.
+
 The chip balances the clocks to the block's pins. Port budgets are given
 from the mean clock arrival at the block's registers, and the block's
 insertion delay from either reference port to its sinks is at most 2.7 ns.
-
 The latest clock arrivals inside the block and the skew, read by the
 block's own tree check (``make clock-tree``) at the slow corner with the 5%
-late derate on the routed block of run 013 (release 1.1) with the sign-off
-extraction, are given in the following table. With the flow's extraction
-the same check read 2.510 ns and 0.366 ns for ``core_clk`` from
-``clk_pri``.
+late derate on the sign-off extraction, are given in the following table.
 
 ============= ===================== ============
 Clock         Latest arrival        Skew
 ============= ===================== ============
-``core_clk``  2.599 ns from clk_pri 0.397 ns
-``core_clk``  2.608 ns from clk_red 0.397 ns
-``pclk``      2.268 ns              0.053 ns
-``dl_clk``    2.492 ns              0.069 ns
+``core_clk``  2.492 ns from clk_pri 0.508 ns
+``core_clk``  2.524 ns from clk_red 0.508 ns
+``pclk``      2.656 ns              0.061 ns
+``dl_clk``    2.202 ns              0.093 ns
 ============= ===================== ============
 
-The insertion delay of each port clock in each mode, as the slow models of
-run 013's views give it without derating (the rising edge's
-``min_clock_tree_path`` and ``max_clock_tree_path``), is given in the
-following table. The earliest arrival of a reference is at the registers
-of its own gate handshake in front of the mux. In shift every tree carries
-``scan_clk``, and the ``pclk`` and ``dl_clk`` trees carry delay cells that
-bring them close to ``core_clk``.
+The insertion delay of each port clock in each mode, as the slow models
+give it without derating (the rising edge's ``min_clock_tree_path`` and
+``max_clock_tree_path``), is given in the following table. The earliest
+arrival of a reference is at the registers of its own gate handshake in
+front of the mux. In shift every tree carries ``scan_clk``, and the
+``pclk`` and ``dl_clk`` trees carry delay cells that bring them close to
+``core_clk``.
 
 ======= ============ ========== ==========
 Mode    Port clock   Earliest   Latest
 ======= ============ ========== ==========
-PRI     ``clk_pri``  0.338 ns   2.460 ns
-RED     ``clk_red``  0.340 ns   2.461 ns
-PRI     ``pclk``     2.056 ns   2.125 ns
-PRI     ``dl_clk``   2.161 ns   2.241 ns
-SHIFT   ``scan_clk`` 1.690 ns   3.959 ns
+PRI     ``clk_pri``  0.354 ns   2.370 ns
+RED     ``clk_red``  0.365 ns   2.398 ns
+PRI     ``pclk``     2.422 ns   2.503 ns
+PRI     ``dl_clk``   1.870 ns   1.980 ns
+SHIFT   ``scan_clk`` 1.538 ns   3.692 ns
 ======= ============ ========== ==========
 
 In PRI ``clk_red`` reaches only the registers of its gate handshake, and in
@@ -317,43 +334,13 @@ samples on the reference that ``MODE`` bits 2:1 show.
 9 Checks of the Views
 =====================
 
-The views of release 1.1 were built from run 013's database by ``make
-views`` in that run's ``make signoff``, and ``make views-compare`` checked
-the PRI model at the slow corner against the block's own timing (netlist,
-slow sign-off SPEF and its constraints, without derating): the worst input
-and output of each interface agreed within 0.03 ns, 14 of 14, ``pps``
-aside, and a model with ``smp_valid`` moved by 0.1 ns was refused. The GDS
-held no TopMetal2 and no Metal1 to Metal5 in the keep-out (``make
-gds-keepout`` on the same GDS). The RED and shift models and the typical
-and fast corners were built but not compared, the LEF was not read back
-in this run, and no timing or routing was run at the chip level. The views
-of run 006 were checked as the run record of run 006's views gives.
-
-One requirement is not met by release 1.1: the switching simulation of run
-013 reads the shortest ``core_clk`` high phase at a register behind a clock
-gate clone as 4.290 ns at the slow corner against the 4.3 ns floor, with
-``clk_pri`` at 49.9% duty; the typical and fast corners meet it. It stands
-in the block's open items.
-
-Run 018, a clean rebuild at commit e1f3910 with the transition limits, was
-signed off by the sign-off command but is not a release: on the sign-off
-extraction its ``core_clk`` insertion delay reads 2.701 ns from ``clk_pri``
-and 2.703 ns from ``clk_red`` against 2.7 ns, which release 1.1 meets, and
-its shortest sink high phase at slow reads 4.287 ns. Release 1.1 and these
-notes stay the hand-off until a rebuild meets every target that release
-1.1 meets; run 018's figures are in its run record.
-
-Release 1.1 carries three faults that the RTL after it mends, in no
-release yet. A burst whose carrier lies on bin -256 reports a mean
-frequency near zero in beat 7 instead of about -524,288. A core reset
-that falls just before a ``pclk`` edge in a core access can leave the
-register request raised, so that every later core access ends with
-``apb_pslverr`` until ``presetn``, and a reset of one side during an
-access can let the other side take a cleared or half-cleared word. The
-clock gates' enable checks were not timed in its sign-off. Runs 022, 023
-and 024 build the mended RTL and are not releases. Run 024 is signed off by
-the sign-off command, meets the insertion delay (2.492 ns from ``clk_pri``,
-2.524 ns from ``clk_red``), and misses the 4.3 ns phase floor in the
-switching simulation only at the clock gates' low phase at slow (4.298 ns,
-where release 1.1 misses it at a gated register's high phase, 4.290 ns);
-its run record gives the figures.
+The views of release 1.2 were built by ``make views`` from run 024's final
+database at commit 69be8c1, and ``make views-compare`` checked the PRI model
+at the slow corner against the block's own timing (netlist, slow sign-off
+SPEF and its constraints, without derating). The worst input and output of
+each interface agreed within 0.03 ns, 14 of 14, ``pps`` aside, and a model
+with ``smp_valid`` moved by 0.1 ns was refused. The GDS held no TopMetal2
+and no Metal1 to Metal5 in the keep-out (``make gds-keepout`` on the same
+GDS). The RED and shift models and the typical and fast corners were built
+but not compared, the LEF was not read back, and no timing or routing was
+run at the chip level.

@@ -174,25 +174,25 @@ gate open and the RED gate shut.
 The floor for any ``core_clk`` high or low phase is 4.3 ns, held at every
 flop and SRAM clock pin. A ``clk_pri`` with 50% duty gives 4.34 ns phases,
 so the reference, the mux and the tree share 40 ps. The budget is split as
-follows, beside what the switching simulations of runs 009, 013 and 018
-read at the slow corner, where the tree takes most from the high phase.
+follows, beside what the switching simulation of run 024 read at the slow
+corner for the two phases that come closest to the floor, the sinks' high
+phase and the clock gates' low phase.
 
-=============================================== ============ ============== ============== ==============
-Item                                            Budget (ps)  Run 009, slow  Run 013, slow  Run 018, slow
-=============================================== ============ ============== ============== ==============
-Reference duty error, 0.1% of 8.68 ns                9           9              9              9
-Mux path, fall delay less rise delay                 12          2              0              6
-Tree, difference of fall and rise delay              19          53             41             38
-Total, either phase                                  40          62             50             53
-=============================================== ============ ============== ============== ==============
+=============================================== ============ ============ ============
+Item                                            Budget (ps)  Sinks high   Gates low
+=============================================== ============ ============ ============
+Reference duty error, 0.1% of 8.68 ns                9           9            9
+Mux path, fall delay less rise delay                 12          -9           9
+Tree, difference of fall and rise delay              19          33           24
+Total                                                40          33           42
+=============================================== ============ ============ ============
 
-On the placed tree, with estimated wires, the mux and the tree together
-moved a sink's high phase by -36 ps to +6 ps at the slow corner. Routed,
-the shortest high phase at a sink reads 4.290 ns in run 013 and 4.287 ns
-in run 018 (see the open items). In run 018 the free sinks
-take at most 31 ps of the high phase at slow, and the sinks behind a gate
-clone up to 37 ps, because an ``sg13g2_slgcp_1`` with its two registers
-rises about 33 ps slower than it falls, routed.
+The mux output's high phase is 18 ps longer than its low phase at slow
+(4.340 and 4.322 ns). The tree then takes 33 ps of the sinks' high phase,
+most of it in the last stage, since a gate clone and a leaf
+``sg13g2_buf_4`` rise slower than they fall, and 24 ps of the gates' own
+low phase. The sinks keep 4.307 ns, and the gates' low phase reads
+4.298 ns, 2 ps under the floor (see the open items).
 
 The test mux, clock gate, inverter and NAND are chosen so that
 their summed fall-minus-rise delay stays within 15 ps at every corner, which
@@ -498,18 +498,16 @@ back about 10 ps. Groups of five registers within 40 um (about 30 fF) took
 up to 46 ps in runs 013 and 015, so a group now holds at most two registers
 within 20 um (about 9 fF, about 30 ps). The cells between the combining
 stage and the root share the remaining margin between the sinks' high phase
-and the gates' own low phase, and they are chosen on the placed tree. Up to
-run 022 an ``sg13g2_buf_8`` led the root. With the two hub cells of run 023
-it left the gates' low phase at 4.295 ns at slow on the placed tree, and an
-``sg13g2_inv_2`` followed by an ``sg13g2_inv_4`` ahead of the root reads
-4.322 ns at the sinks (high) and 4.303 ns at the gates (low) at slow, 4.339
-and 4.303 ns at typical. From the placed tree to the switching simulation
-of the routed block the sinks lost 16 ps at slow in run 022 and 14 ps in
-run 023, and the gates none and 5 ps, so run 023's gates read 4.298 ns.
-The lead is therefore an ``sg13g2_inv_4`` followed by an ``sg13g2_inv_2``,
-which reads 4.316 ns at the sinks and 4.308 ns at the gates on run 023's
-placed tree. The 56 gates of the netlist then
-become about 1,950 clones. Every clone needs the gate's enable one cycle
+and the gates' own low phase, and they are chosen on the placed tree
+(``make clock-phase``). An ``sg13g2_inv_4`` followed by an ``sg13g2_inv_2``
+leads the root. On run 024's placed tree it reads 4.319 ns at the sinks
+(high) and 4.309 ns at the gates (low) at slow, where on run 023's placed
+tree the reverse order read 4.322 and 4.303 ns and an ``sg13g2_buf_8`` lead
+left the gates at 4.295 ns. From the placed tree to the switching
+simulation of the routed block the sinks lost 12 to 16 ps and the gates up
+to 11 ps at slow in runs 022 to 024, and the routed blocks of the two
+orders read within 2 ps of each other. The 56 gates of the netlist become
+about 1,950 clones. Every clone needs the gate's enable one cycle
 ahead of the clock edge, less the gating setup time of 0.36 ns and the
 clone's early clock of about 0.15 ns, so the enable is carried to each group
 of up to eight neighbouring clones by a buffer at the group's centre (about
@@ -521,11 +519,8 @@ The cells are chosen by their rise and fall delays at their own load. A
 lightly loaded ``sg13g2_buf_16`` falls up to 9 ps slower than it rises, and
 a gate clone with two registers rises about 30 ps slower than it falls. ``sg13g2_buf_4`` also
 rises slower than it falls, so it drives the leaves and the SRAM clock pins.
-The root was an ``sg13g2_buf_8`` up to run 018; from commit c95ba9e it is an
-``sg13g2_buf_16``, which drives the first trunk wire 0.023 ns faster (run
-019, trial j).
-With the earlier ``sg13g2_buf_16`` root and ``sg13g2_buf_2`` leaves the
-high phase at the sinks spread from 4.339 to 4.414 ns at the slow corner.
+The root is an ``sg13g2_buf_16``, which drives the first trunk wire
+0.023 ns faster than an ``sg13g2_buf_8`` (run 019, trial j).
 
 On run 016's routed block (sign-off extraction, slow) the trunk and the
 tree builder's levels, with the ``buf_8`` lead of that tree, left the high phase within
@@ -550,9 +545,7 @@ resized, and no buffer stands between a test mux and its gate.
 Level                          Build
 ============================== ===================================================================
 Root                           an ``sg13g2_inv_4`` and an ``sg13g2_inv_2`` ahead of an
-                               ``sg13g2_buf_16`` root beside the combining gate (the other order
-                               in run 023, a ``buf_8`` lead up to run 022, two ``buf_8`` up to
-                               run 018)
+                               ``sg13g2_buf_16`` root beside the combining gate
 Trunk                          ``sg13g2_buf_16`` every 500 um to a hub at the centre of the sinks,
                                then up to 550 um a stage to one branch buffer for every four taps
                                of a region, with the same number of repeaters on every path from
@@ -690,12 +683,12 @@ the ECO's second round instead extracts the rerouted block and gives each
 plain buffer that drives a load above 80% of its limit a cell two sizes
 larger, which keeps its routes, and reroutes again. A register or gate
 whose load passes 90% of the limit gets an ``sg13g2_buf_8`` beside it
-instead, since it has no larger cell (run 021 signed off a register's far
-load at 1.049 ns). An ``sg13g2_buf_8`` or ``sg13g2_buf_16`` whose load passes
+instead, since it has no larger cell (sign-off read a register's far load
+at 1.049 ns in run 021). An ``sg13g2_buf_8`` or ``sg13g2_buf_16`` whose load passes
 90% becomes a ``buf_16`` and shares its loads with a second ``buf_16`` beside
 it on the same input, which takes the loads on the far side (split in two by
-place), because a larger cell barely shortens such a wire (run 022 signed off
-two loads of a ``buf_16`` round the demodulator SRAMs at 1.032 ns). A buffer
+place), because a larger cell barely shortens such a wire (sign-off read two
+loads of a ``buf_16`` round the demodulator SRAMs at 1.032 ns in run 022). A buffer
 whose single load is over the limit gets an ``sg13g2_buf_8`` repeater at the
 point of its route farthest from both pins, near the middle of a detour
 (run 024: a route from north of the demodulator SRAMs round their west end

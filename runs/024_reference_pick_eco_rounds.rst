@@ -226,3 +226,70 @@ said::
 
 with the record check 19 of 19 against run 024's ``runs/signoff.csv`` and
 DRC 3 of 3 decks. No release was declared from it.
+
+Release 1.2
+===========
+
+Run 024's layout is release 1.2, the hand-off in place of release 1.1 (run
+013). It is not signed off, because the switching simulation misses the
+4.3 ns phase floor at the clock gates at slow (4.298 ns) and because its
+stages ran at three commits: the tree, the routes and the ECO's first two
+rounds at b70feaf, the third round at 3b16318 and the fourth at 69be8c1.
+``runs/024_later_round.sh`` holds the commands of the third and fourth
+rounds, which ran as hand-written scripts in the run's two clones with the
+extraction started ahead of them. The stage stamps of the run's build,
+the ECO's among them, equal those of the commits after 69be8c1 that
+change only documents.
+
+The views are those that ``make views`` built in the fourth round's clone
+at 69be8c1, listed in the following table by the first 16 hexadecimal
+digits of ``sha256sum``.
+
+============================================  =================
+File                                          SHA-256, first 16
+============================================  =================
+``6_final.gds``                               fee0b1096c27b975
+``harebell_sbp.lef``                          241e00df4dfbdca9
+``harebell_sbp.pins``                         2b556478315365fe
+``harebell_sbp.v``                            4ba9fb42317e9437
+``harebell_sbp_pri_slow_1p08V_125C.lib``      f3c80354dd128a04
+``harebell_sbp_pri_typ_1p20V_25C.lib``        513bc056434a24f1
+``harebell_sbp_pri_fast_1p32V_m40C.lib``      d14ad268c5b5a6dd
+``harebell_sbp_red_slow_1p08V_125C.lib``      6370687caf6ed351
+``harebell_sbp_red_typ_1p20V_25C.lib``        18dcfcb16c11c733
+``harebell_sbp_red_fast_1p32V_m40C.lib``      b9654eaf09c48eda
+``harebell_sbp_shift_slow_1p08V_125C.lib``    22efdda3a2d4112f
+``harebell_sbp_shift_typ_1p20V_25C.lib``      b474308907850303
+``harebell_sbp_shift_fast_1p32V_m40C.lib``    54374fad77e5a841
+``harebell_sbp_pri.sdc``                      473903e944f0fe9d
+``harebell_sbp_red.sdc``                      5361351caf45d1a4
+``harebell_sbp_shift.sdc``                    d6637024570194b1
+``harebell_sbp_pri_netlist.sdc``              4ee0426ee5dc6cf9
+``harebell_sbp_red_netlist.sdc``              0bf5da4a7dcfdbf3
+``harebell_sbp_shift_netlist.sdc``            5ad26576a8b05440
+``harebell_sbp_slow_1p08V_125C.spef``         a20b0f5330eb88e4
+``harebell_sbp_typ_1p20V_25C.spef``           d903f0f4e269ec52
+``harebell_sbp_fast_1p32V_m40C.spef``         a9ff555adc294617
+============================================  =================
+
+Against release 1.1 the release changes what the chip sees as follows.
+
+- A burst whose carrier lies on bin -256 reports its mean frequency at the
+  band edge, 0x7ffea in the bench run ``band_edges``, where release 1.1's
+  RTL reads 0x0ba19, near zero. The mean is now the circular mean of the
+  NCO word.
+- A core reset during a core register access ends that access and later
+  ones with ``apb_pslverr`` only until the reset's release is seen in
+  ``pclk`` (release 1.1 could keep failing them until ``presetn``), and a
+  reset of one side during an access no longer lets the other side take a
+  cleared or half-cleared word.
+- The clock gates' enable checks are timed in sign-off, and the netlist
+  constraints hold the transition limits of 1.0 ns on pins and 0.30 ns on
+  clock paths (release 1.1's views had none).
+- The clock arrivals, skew and model insertion delays are those of the
+  integration notes, Clocks. The ports, pins, budgets, outline and keep-out
+  are unchanged.
+
+The shortest phase in the switching simulation moves from a gated
+register's high phase at slow (4.290 ns in release 1.1) to the clock
+gates' low phase (4.298 ns).

@@ -113,4 +113,5 @@ a third ECO round (commit 3b16318) mended it and left another at
 1.041 ns, and a fourth (commit 69be8c1, in a second clone) mended that.
 Its sign-off command said SIGNOFF PASS, and its own scripts passed but
 for the clock gates' low phase at slow in the switching simulation
-(4.298 ns) (``runs/024_reference_pick_eco_rounds.rst``).
+(4.298 ns), so it is not signed off. Its layout is release 1.2
+(``runs/024_reference_pick_eco_rounds.rst``).
