@@ -354,16 +354,15 @@ items.
        gates in the dense register groups, reached 4.294 ns, and took
        ``core_clk`` insertion and skew over their limits.
      - high
-     - Open, in the open items with five attempts. Gate groups of two
-       registers within 20 um and a lead buffer ahead of the root (runs
-       016 and 018) took the gated sinks' worst share from -44.3 to
-       -37.0 ps, and the slow sinks read 4.287 to 4.288 ns. Routed, the
-       whole loss is the last stage (a ``buf_4`` leaf 30.5 ps, a gate
-       clone 33.2 ps). ``buf_2`` leaves and an inverter pair held beside
-       each gate clone (run 019, trial g) read 4.3435 ns on the placed
-       tree, but the held cells crowded the register groups and global
-       routing did not converge (run 020); the tree stays switchable and
-       off (``CLOCK_GATE_DRIVERS=1``).
+     - Open, in the open items. Gate groups of two registers within
+       20 um (run 016) and an ``sg13g2_inv_4`` and ``sg13g2_inv_2`` ahead
+       of the root (run 024) bring the sinks' high phase to 4.307 ns at
+       slow, and the gates' own low phase reads 4.298 ns (run 024).
+       ``buf_2`` leaves and an inverter pair held beside each gate clone
+       (run 019, trial g) read 4.3435 ns on the placed tree, but the held
+       cells crowded the register groups and global routing did not
+       converge (run 020). The tree stays switchable and off
+       (``CLOCK_GATE_DRIVERS=1``).
      - ``make switching``, ``tools/check_clock_tree.tcl``
    * - L14
      - No transition limits. The SDC set no ``set_max_transition``, so only
