@@ -237,7 +237,12 @@ stages ran at three commits: the tree, the routes and the ECO's first two
 rounds at b70feaf, the third round at 3b16318 and the fourth at 69be8c1.
 ``runs/024_later_round.sh`` holds the commands of the third and fourth
 rounds, which ran as hand-written scripts in the run's two clones with the
-extraction started ahead of them. The stage stamps of the run's build,
+extraction started ahead of them. The script was run once, for the fourth
+round, in a clone of 69be8c1 whose ``build/flow`` was a copy of the third
+round's, with ``FLOW_CORES`` 8: it put ``eco_repeat_1`` at 265.92,
+741.30 um again, and its DEF, netlist and database were byte for byte
+those of run 024, and its GDS the same apart from the date fields. The
+third round was not run again. The stage stamps of the run's build,
 the ECO's among them, equal those of the commits after 69be8c1 that
 change only documents.
 

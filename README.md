@@ -32,7 +32,8 @@ b70feaf's, and built the tree, the routes and the ECO's first two rounds at
 b70feaf. Its third ECO round ran at commit 3b16318 and its fourth at
 commit 69be8c1, each on the routed block of the round before, with the
 commands kept in `runs/024_later_round.sh`, which neither the build nor CI
-runs. The views, the own checks and the sign-off command then ran at
+runs (run again for the fourth round, it gave the same database byte for
+byte). The views, the own checks and the sign-off command then ran at
 69be8c1 (`runs/024_reference_pick_eco_rounds.rst`). The stage stamps of
 run 024's build equal those of the current commit, but a clean
 `make signoff` of it would apply the repeater rule of the later rounds in
