@@ -239,9 +239,10 @@ rounds at b70feaf, the third round at 3b16318 and the fourth at 69be8c1.
 rounds, which ran as hand-written scripts in the run's two clones with the
 extraction started ahead of them. The script was run once, for the fourth
 round, in a clone of 69be8c1 whose ``build/flow`` was a copy of the third
-round's, with ``FLOW_CORES`` 8: it put ``eco_repeat_1`` at 265.92,
+round's, on 8 threads: it put ``eco_repeat_1`` at 265.92,
 741.30 um again, and its DEF, netlist and database were byte for byte
-those of run 024, and its GDS the same apart from the date fields. The
+those of run 024, and its GDS the same record for record apart from the
+date fields. The
 third round was not run again. The stage stamps of the run's build,
 the ECO's among them, equal those of the commits after 69be8c1 that
 change only documents.
@@ -298,3 +299,13 @@ Against release 1.1 the release changes what the chip sees as follows.
 The shortest phase in the switching simulation moves from a gated
 register's high phase at slow (4.290 ns in release 1.1) to the clock
 gates' low phase (4.298 ns).
+
+``signoff run --release`` on the database again, in the fourth round's
+clone checked out at commit e73768e (documents changed only), ``-j 6``, its
+own ``--out``, said::
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check 19 of 19, DRC 3 of 3 decks (1,756 s), LVS 16 of 16
+and gate-level simulation 20 of 20. Its ten bench runs took 29.9 s by
+Verilator's wall times, beside a CI check.

@@ -41,8 +41,14 @@ the second round already, so its ECO may differ.
 
 **Release 1.2 is the hand-off**: run 024's layout, with the views that
 `make views` built from its database and the integration notes in
-`doc/integration.rst`. `signoff run --release` on its database said
-SIGNOFF PASS with 29 passed and the record check 19 of 19.
+`doc/integration.rst`. `signoff run --release` on its database (`-j 6`,
+its own `--out`, in the run's build clone at commit e73768e, whose stage
+stamps equal 69be8c1's) said
+
+    SIGNOFF PASS harebell_sbp: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+with the record check 19 of 19 and DRC 3 of 3 decks, as it did at 69be8c1.
 
 The table compares the targets of the Harebell-SBP requirements with the
 figures of run 024 and names the check behind each.
@@ -167,8 +173,8 @@ weakness as an expected failure (a noise-free burst whose loop rests
 
 The requirements allow twelve bench runs totalling under 40 seconds. By
 the sum of Verilator's wall times, the ten listed runs took 27.6 s in run
-024's sign-off and 39.5 s in a CI check of commit 0a05138 on six cores,
-both on a machine loaded by a layout run. No run was timed on an idle
+024's sign-off, 28.5 s in a CI check of commit 1cdccbb and 39.5 s in one
+of commit 0a05138, each on a machine loaded by a layout or sign-off run. No run was timed on an idle
 machine. The detect run keeps a sample every 200 cycles, where the lock,
 window and band-edge runs take one every 140. At 150 cycles it failed with
 "beat 4 of a record was never offered": its downlink reset comes 1 ns
